@@ -117,3 +117,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# stage rules beyond placement, own checks and verification
+include $(sort $(wildcard mk/*.mk))

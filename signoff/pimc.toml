@@ -1,10 +1,14 @@
 include = "signoff/pimc.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which another run can name with -D build=...
+[vars]
+build = "build/pimc"
+
 [files]
-synth = "build/pimc/synth.v"
-odb = "build/pimc/final.odb"
-gds = "build/pimc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
