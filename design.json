@@ -4,6 +4,7 @@
     "rtl/pimc_sync.sv",
     "rtl/pimc_clock_gate.sv",
     "rtl/pimc_sram_256x64.sv",
+    "rtl/pimc_product_pkg.sv",
     "rtl/pimc_input.sv",
     "rtl/pimc_basis_store.sv",
     "rtl/pimc_coarse_filter.sv",

@@ -32,71 +32,10 @@ module pimc_nlms_update (
   output logic [1:0][7:0][47:0] snap_fine_coef
 );
 
-  // rows entering each level of the 3:2 tree
-  function automatic int level_rows(input int level);
-    case (level)
-      0: return 18;
-      1: return 12;
-      2: return 8;
-      3: return 6;
-      4: return 4;
-      default: return 3;
-    endcase
-  endfunction
-
-  function automatic logic [37:0] majority(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  // radix-4 booth rows of data times coefficient, the last row holding the negation bits
-  function automatic logic [8:0][37:0] booth_rows(input logic [15:0] data, input logic [15:0] coefficient,
-                                                   input logic negate);
-    logic [8:0][37:0] rows;
-    logic [37:0]      single;
-    logic [37:0]      selected;
-    logic [16:0]      digits;
-    logic             one;
-    logic             two;
-    logic             negative;
-
-    single = 38'(signed'(data));
-    digits = {coefficient, 1'b0};
-    rows = '0;
-    for (int i = 0; i < 8; i++) begin
-      one = digits[2 * i + 1] ^ digits[2 * i];
-      two = (digits[2 * i + 2] & ~digits[2 * i + 1] & ~digits[2 * i]) |
-            (~digits[2 * i + 2] & digits[2 * i + 1] & digits[2 * i]);
-      negative = digits[2 * i + 2] ^ negate;
-      selected = one ? single : (two ? single << 1 : 38'd0);
-      rows[i] = (negative ? ~selected : selected) << (2 * i);
-      rows[8][2 * i] = negative;
-    end
-    return rows;
-  endfunction
-
-  // one level of the 3:2 tree
-  function automatic logic [17:0][37:0] compress(input logic [17:0][37:0] rows, input int level);
-    logic [17:0][37:0] next;
-    int                groups;
-
-    groups = level_rows(level) / 3;
-    next = '0;
-    for (int g = 0; g < 6; g++) begin
-      if (g < groups) begin
-        next[2 * g] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
-        next[2 * g + 1] = majority(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]) << 1;
-      end
-    end
-    for (int j = 0; j < 2; j++) begin
-      if (j < level_rows(level) % 3) begin
-        next[2 * groups + j] = rows[3 * groups + j];
-      end
-    end
-    return next;
-  endfunction
+  import pimc_product_pkg::*;
 
   // booth rows of two 16-bit products through the first four tree levels
-  function automatic logic [3:0][37:0] product_rows(input logic [15:0] first_data,
+  function automatic logic [3:0][37:0] update_rows(input logic [15:0] first_data,
                                                     input logic [15:0] first_coefficient,
                                                     input logic first_negate,
                                                     input logic [15:0] second_data,
@@ -113,7 +52,7 @@ module pimc_nlms_update (
   endfunction
 
   // last two tree levels, down to a carry-save pair
-  function automatic logic [1:0][37:0] product_pair(input logic [3:0][37:0] partial);
+  function automatic logic [1:0][37:0] update_pair(input logic [3:0][37:0] partial);
     logic [17:0][37:0] rows;
 
     rows = '0;
@@ -122,16 +61,6 @@ module pimc_nlms_update (
       rows = compress(rows, level);
     end
     return rows[1:0];
-  endfunction
-
-  function automatic logic [23:0] add_saturate(input logic [23:0] coefficient, input logic [23:0] delta);
-    logic [24:0] sum;
-
-    sum = 25'(signed'(coefficient)) + 25'(signed'(delta));
-    if (sum[24] == sum[23]) begin
-      return sum[23:0];
-    end
-    return sum[24] ? 24'h800000 : 24'h7fffff;
   endfunction
 
   // regressor delay line, from the read register to the update products
@@ -168,7 +97,7 @@ module pimc_nlms_update (
   logic [37:0]      power;
 
   always_ff @(posedge clk) begin
-    square_pair <= product_pair(product_rows(regressor_line[0][31:16], regressor_line[0][31:16], 1'b0,
+    square_pair <= update_pair(update_rows(regressor_line[0][31:16], regressor_line[0][31:16], 1'b0,
                                              regressor_line[0][15:0], regressor_line[0][15:0], 1'b0));
     square_first <= line_tap == 3'd0;
     square_last <= line_tap == 3'd7;
@@ -278,9 +207,9 @@ module pimc_nlms_update (
   end
 
   always_ff @(posedge clk) begin
-    error_re <= product_rows(regressor[31:16], residual_final[31:16], 1'b0,
+    error_re <= update_rows(regressor[31:16], residual_final[31:16], 1'b0,
                              regressor[15:0], residual_final[15:0], 1'b0);
-    error_im <= product_rows(regressor[31:16], residual_final[15:0], 1'b0,
+    error_im <= update_rows(regressor[31:16], residual_final[15:0], 1'b0,
                              regressor[15:0], residual_final[31:16], 1'b1);
     error_tap <= update_tap;
     error_branch <= update_branch;
@@ -293,8 +222,8 @@ module pimc_nlms_update (
   logic [1:0][37:0] error_pair_re;
   logic [1:0][37:0] error_pair_im;
 
-  assign error_pair_re = product_pair(error_re);
-  assign error_pair_im = product_pair(error_im);
+  assign error_pair_re = update_pair(error_re);
+  assign error_pair_im = update_pair(error_im);
 
   logic        product_valid;
   logic [34:0] product_re;
