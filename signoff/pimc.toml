@@ -10,6 +10,42 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# drop analysis fed only at the chip grid's assumed bump sites: one a rail every 50 um, where the
+# rail's M8 and M9 straps cross (flow/pdn.tcl)
+[power]
+sources.VDD = [
+  ["M9", 40.74, 40.74],
+  ["M9", 40.74, 90.74],
+  ["M9", 90.74, 40.74],
+  ["M9", 90.74, 90.74],
+  ["M9", 140.74, 40.74],
+  ["M9", 140.74, 90.74],
+  ["M9", 190.74, 40.74],
+  ["M9", 190.74, 90.74],
+  ["M9", 240.74, 40.74],
+  ["M9", 240.74, 90.74],
+]
+sources.VSS = [
+  ["M9", 15.74, 15.74],
+  ["M9", 15.74, 65.74],
+  ["M9", 15.74, 115.74],
+  ["M9", 65.74, 15.74],
+  ["M9", 65.74, 65.74],
+  ["M9", 65.74, 115.74],
+  ["M9", 115.74, 15.74],
+  ["M9", 115.74, 65.74],
+  ["M9", 115.74, 115.74],
+  ["M9", 165.74, 15.74],
+  ["M9", 165.74, 65.74],
+  ["M9", 165.74, 115.74],
+  ["M9", 215.74, 15.74],
+  ["M9", 215.74, 65.74],
+  ["M9", 215.74, 115.74],
+  ["M9", 265.74, 15.74],
+  ["M9", 265.74, 65.74],
+  ["M9", 265.74, 115.74],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
