@@ -1,15 +1,142 @@
 source flow/load.tcl
 source flow/report.tcl
 open_stage place {ss ff}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # clock wires on M5, which has about a third of the resistance that the platform assumes for clocks
 set_wire_rc -clock -layer M5
 
-# clk and ring_clk trees, gated branches under their ICG cells
+# SRAM clock pins off the tree
+# the builder would give the macros a tree of their own and balance it with delay buffers at the root
+# (84 in run r08), so their pins are hung on a branch of the register tree afterwards
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    set core_clock_net [$iterm getNet]
+    $iterm disconnect
+    lappend sram_pins $iterm
+  }
+}
+
+# clk and ring_clk trees, gated branches under their clock gates
 set clock_buffers [list BUFx4f_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix BUFx12f_ASAP7_75t_$primary_suffix]
+set sram_buffer BUFx12f_ASAP7_75t_$primary_suffix
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$primary_suffix -buf_list $clock_buffers -sink_clustering_enable \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM branches, one for each side of the die
+# a branch buffer feeds one buffer at each SRAM clock pin, since four SRAM pins on one buffer gave a
+# 300 ps slew; the branch is tapped from the buffer of the clk tree whose arrival, plus the branch's
+# own delay as measured, lets the SRAMs clock a little before the flops around them
+set sram_lead 60.0
+set sram_reach [expr {60 * $dbu}]
+set die_middle [expr {[[$block getDieArea] xCenter]}]
+set sides {west {} east {}}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend sides [expr {$x < $die_middle ? "west" : "east"}] [list $x $y $iterm]
+}
+set tree_outputs {}
+foreach pin [get_pins -of_objects [get_cells -quiet clkbuf_*] -filter "direction==output"] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} continue
+  lassign [sta::pin_location $pin] x y
+  lappend tree_outputs [list [expr {round($x * $dbu * 1e6)}] [expr {round($y * $dbu * 1e6)}] $pin]
+}
+set flop_clocks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  lassign [sta::pin_location $pin] x y
+  lappend flop_clocks [list [expr {round($x * $dbu * 1e6)}] [expr {round($y * $dbu * 1e6)}] $pin]
+}
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+
+set sram_summary {}
+dict for {side pins} $sides {
+  if {[llength $pins] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach entry $pins {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  set center_x [expr {$sum_x / [llength $pins]}]
+  set center_y [expr {$sum_y / [llength $pins]}]
+
+  # flops around the SRAMs set the target
+  set arrivals {}
+  set reach $sram_reach
+  while {[llength $arrivals] < 50} {
+    set arrivals {}
+    foreach entry $flop_clocks {
+      lassign $entry x y pin
+      if {abs($x - $center_x) + abs($y - $center_y) < $reach} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set reach [expr {2 * $reach}]
+  }
+  set flop_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$flop_arrival - $sram_lead}]
+
+  # branch and leaf buffers
+  set branch [odb::dbInst_create $block $buffer_master sram_clock_$side]
+  set branch_net [odb::dbNet_create $block sram_clock_$side]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation $center_x $center_y
+  $branch setPlacementStatus PLACED
+  set index 0
+  foreach entry $pins {
+    lassign $entry x y iterm
+    set leaf [odb::dbInst_create $block $buffer_master sram_clock_${side}_$index]
+    set leaf_net [odb::dbNet_create $block sram_clock_${side}_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $branch_net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    set box [[$iterm getInst] getBBox]
+    set outward [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -4 : 3}]
+    $leaf setLocation [expr {$x + $outward * $dbu}] $y
+    $leaf setPlacementStatus PLACED
+    incr index
+  }
+
+  # tap choice, measured twice: first for the branch delay, then for the arrival
+  set tap ""
+  set branch_delay 100.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set best ""
+    set best_error 1e30
+    foreach entry $tree_outputs {
+      lassign $entry x y pin
+      if {abs($x - $center_x) + abs($y - $center_y) > $reach} continue
+      set error [expr {abs([get_property $pin arrival_max_rise] + $branch_delay - $target)}]
+      if {$error < $best_error} {
+        set best $pin
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      error "no clock buffer near the $side SRAMs"
+    }
+    if {$tap ne ""} {
+      [$branch findITerm A] disconnect
+    }
+    set tap $best
+    [$branch findITerm A] connect [$block findNet [get_full_name [get_nets -of_objects $tap]]]
+    estimate_parasitics -placement
+    set sram_arrival 0.0
+    foreach entry $pins {
+      set sram_arrival [expr {max($sram_arrival, [get_property [get_pins [[[lindex $entry 2] getInst] getName]/clk] arrival_max_rise])}]
+    }
+    set branch_delay [expr {$sram_arrival - [get_property $tap arrival_max_rise]}]
+  }
+  lappend sram_summary [format "%s SRAMs: %d, tapped at %s, SRAM clock %.1f ps, flops around them %.1f ps" \
+    $side [llength $pins] [get_full_name $tap] $sram_arrival $flop_arrival]
+}
 
 # port budgets count from the mean arrival once the tree exists
 set ::clock_tree_built 1
@@ -20,8 +147,24 @@ estimate_parasitics -placement
 repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+estimate_parasitics -placement
+foreach line $sram_summary {
+  puts $line
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts "[$inst getName] clock arrival [format %.1f [get_property [get_pins [$inst getName]/clk] arrival_max_rise]] ps"
+  }
+}
+report_timing_stage cts_tree
 
-# hold at SS and FF, setup held at SS
+# setup at SS with SLVT allowed, then hold at SS and FF
+unset_dont_use [get_lib_cells $dont_use_slvt]
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 15 -repair_tns 50 -verbose
+cap_slvt
+set_dont_use $dont_use_slvt
+detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 detailed_placement
@@ -31,8 +174,14 @@ write_db $build_dir/cts.odb
 estimate_parasitics -placement
 report_timing_stage cts
 cell_census $build_dir/reports/cts_cells.txt
+set out [open $build_dir/reports/cts_summary.txt a]
+foreach line $sram_summary {
+  puts $out $line
+}
+close $out
 sta::redirect_file_append_begin $build_dir/reports/cts_summary.txt
 report_clock_skew -corner ss
 report_clock_skew -corner ff
+report_clock_latency
 sta::redirect_file_end
 puts [exec cat $build_dir/reports/cts_summary.txt $build_dir/reports/cts_cells.txt]

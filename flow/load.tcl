@@ -58,3 +58,35 @@ proc open_stage {name {corners {}} {mode func}} {
   read_constraints $mode
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
+
+# SLVT share at or below 25% of standard cells
+# repair_timing has no cap on threshold swaps, so the SLVT cells with the most slack go back to LVT
+proc cap_slvt {} {
+  set block [ord::get_db_block]
+  set slvt_limit 0.25
+  set logic_cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      incr logic_cells
+    }
+  }
+  set slvt_cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]
+  set excess [expr {[llength $slvt_cells] - int(floor($slvt_limit * $logic_cells))}]
+  if {$excess <= 0} {
+    return
+  }
+  set ranked {}
+  foreach cell $slvt_cells {
+    set slack 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    lappend ranked [list $slack $cell]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    set cell [lindex $entry 1]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-2]L] 0]
+  }
+  puts "SLVT cap: $excess cells back to LVT"
+}

@@ -3,6 +3,18 @@ source flow/report.tcl
 open_stage global_place {ss ff}
 set block [ord::get_db_block]
 
+source flow/clock_gates.tcl
+
+# clock gates see their clock about 110 ps ahead of the flops once the tree is built (the gate and the
+# buffer level below it, run r09), so their enable paths are repaired against that earlier edge
+set gate_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"]] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    lappend gate_clock_pins $pin
+  }
+}
+set_clock_latency -110 $gate_clock_pins
+
 # scan enable tree
 # scan_en is constant under the func case analysis, so the resizer leaves its 16,000 loads alone, and
 # repair_design with the case lifted stalls on a net this size. The tree is built from load positions
@@ -63,33 +75,7 @@ set_dont_use $dont_use
 # and the rest move with the RTL and with repair after the clock tree
 repair_timing -setup -setup_margin 25 -repair_tns 25 -verbose
 
-# SLVT share at or below 25% of standard cells
-# repair_timing has no cap on threshold swaps, so the SLVT cells with the most slack go back to LVT
-set slvt_limit 0.25
-set logic_cells 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    incr logic_cells
-  }
-}
-set slvt_cells [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]
-set excess [expr {[llength $slvt_cells] - int(floor($slvt_limit * $logic_cells))}]
-if {$excess > 0} {
-  set ranked {}
-  foreach cell $slvt_cells {
-    set slack 1e30
-    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-      set slack [expr {min($slack, [get_property $pin slack_max])}]
-    }
-    lappend ranked [list $slack $cell]
-  }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
-    set cell [lindex $entry 1]
-    set master [get_property $cell ref_name]
-    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-2]L] 0]
-  }
-  puts "SLVT cap: $excess cells back to LVT"
-}
+cap_slvt
 set_dont_use $dont_use_slvt
 
 detailed_placement

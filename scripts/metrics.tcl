@@ -1,0 +1,114 @@
+source flow/load.tcl
+source flow/report.tcl
+set_thread_count $threads
+
+set database [expr {[info exists ::env(METRICS_DB)] ? $::env(METRICS_DB) : "$build_dir/final.odb"}]
+set spef [expr {[info exists ::env(METRICS_SPEF)] ? $::env(METRICS_SPEF) : "$build_dir/views/pimc.spef"}]
+set slvt_limit [expr {[info exists ::env(METRICS_SLVT_LIMIT)] ? $::env(METRICS_SLVT_LIMIT) : 25.0}]
+foreach file [list $database $spef] {
+  if {![file exists $file]} {
+    error "missing $file"
+  }
+}
+
+read_db $database
+read_libraries {ss ff}
+read_constraints func
+set_propagated_clock [all_clocks]
+read_spef $spef
+set block [ord::get_db_block]
+set failures {}
+set lines {}
+
+# area over the core, fill and taps aside
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set die [$block getDieArea]
+lappend lines [format "die %.2f x %.2f um, core %.1f um2" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $core_area]
+lappend lines [format "utilization on the core %.2f %% (standard cells %.1f um2, SRAMs %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+if {$cells == 0} {
+  error "no standard cells in $database"
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+lappend lines [format "SLVT %d of %d standard cells, %.2f %% (limit %.1f %%)" $slvt $cells $slvt_share $slvt_limit]
+if {$slvt_share > $slvt_limit} {
+  lappend failures "SLVT share [format %.2f $slvt_share] % over $slvt_limit %"
+}
+
+# insertion delay and spread at the registers, both clocks
+# late arrivals come from SS and early ones from FF, with both corners loaded
+foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend arrivals [get_property $pin $property]
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register of $clock"
+    }
+    set sorted [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend lines [format "%s %s: %d clock pins, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $corner $clock [llength $arrivals] [lindex $sorted 0] [lindex $sorted end] $mean \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  }
+}
+sta::redirect_string_begin
+report_clock_skew -corner ss
+report_clock_skew -corner ff
+set skew_report [sta::redirect_string_end]
+if {![regexp {skew} $skew_report]} {
+  error "report_clock_skew printed no skew"
+}
+
+# accumulate loops at SS, no exception on them
+foreach name {fine_accumulate coarse_accumulate} {
+  set selection [dict get $named_paths $name]
+  set from [get_cells -quiet [dict get $selection from]]
+  if {[llength $from] == 0} {
+    error "$name: no registers match"
+  }
+  set path [lindex [find_timing_paths -from $from -to $from -corner ss -path_delay max] 0]
+  if {$path eq ""} {
+    error "$name: no path"
+  }
+  set slack [get_property $path slack]
+  lappend lines [format "%s setup slack at SS %.1f ps" $name $slack]
+  if {$slack < 0} {
+    lappend failures "$name misses setup by [format %.1f [expr {-$slack}]] ps"
+  }
+}
+
+file mkdir $build_dir/reports
+set out [open $build_dir/reports/metrics.txt w]
+puts $out [join $lines \n]
+puts $out $skew_report
+foreach failure $failures {
+  puts $out "FAIL $failure"
+}
+puts $out [expr {[llength $failures] ? "METRICS FAIL" : "METRICS PASS"}]
+close $out
+puts [exec cat $build_dir/reports/metrics.txt]
+if {[llength $failures]} {
+  exit 1
+}
