@@ -120,6 +120,13 @@ acknowledged and have no effect. Where a status bit is set and cleared at the sa
 wins. Snapshot registers return to zero on a core reset. Reserved bits read zero. All core registers return to their
 reset values on a core reset. RW1C bits are cleared by writing one.
 
+A write to a core register lands, and the register holds the new value, at the third ``clk``
+edge after the first ``clk`` edge that follows the request edge, the ``ring_clk`` edge after the
+one that captures the packet's last byte. Every sample whose sampling edge is at or after the
+landing edge uses the written value, ``rls_restart`` and ``clear_scores`` act on the first such
+sample of their branch, and a snapshot is taken at the landing edge. A request edge within the
+synchronizer's resolution time of a ``clk`` edge can make the write land one edge later.
+
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -206,8 +213,8 @@ picker load and NLMS update of a fine tap       the load applies at a sampling e
 RLS update and coarse delay write or restart    the write or restart applies at the branch's
                                                 next sampling edge; pending and unfinished
                                                 updates of the branch are dropped
-configuration write and a running sample        a sample uses the values it latched at its
-                                                sampling edge; a write landing on that edge
+configuration write and a running sample        a sample uses the values in effect at its
+                                                sampling edge; a write landing one edge later
                                                 counts for the next sample
 correlator configuration write                  both sweeps restart at each branch's next
                                                 sampling edge

@@ -14,6 +14,9 @@ FILTER = (1, 3, 5, 6, 5, 3, 1)
 WIDE_FILTER = (1, 4, 1)
 LONG_AGO = 1 << 20
 
+# a packet of eight ring bytes and the crossing take about 110 core cycles
+LANDING_LEAD = 128
+
 
 def gain(re, im):
     return (int(round(re * 32768)), int(round(im * 32768)))
@@ -94,6 +97,8 @@ class Run:
         self.last_edge = 0
         self.slack = LONG_AGO
         self.map_edges = {}
+        self.landing_due = None
+        self.landing_floor = None
 
     def comment(self, text):
         self.lines.append('# ' + text)
@@ -103,12 +108,25 @@ class Run:
             basis_tag = tag
         if gap < 8:
             assert self.slack in (0, LONG_AGO), 'an early sample must follow a sample directly'
+        if self.landing_floor is not None:
+            assert gap >= self.landing_floor, 'a write must land by the next sampling edge'
+            self.landing_floor = None
+        due = self.landing_due
+        if due is not None and due['offset'] == 0:
+            self.apply_write(due['address'], due['data'])
         edge = self.last_edge + max(gap, self.slack)
         output = self.model.sample(edge, tag, rx, valid, basis_tag, basis)
         record = dict(gap=gap, tag=tag, rx=rx, valid=valid, basis_tag=basis_tag, basis=basis,
                       edge=edge, output=output, count=self.model.branches[tag].count)
         self.lines.append(record)
         self.samples.append(record)
+        if due is not None:
+            self.landing_due = None
+            record['anchor'] = True
+            self.place_landing(due)
+            if due['offset'] > 0:
+                self.apply_write(due['address'], due['data'])
+                self.landing_floor = due['offset']
         self.last_edge = edge
         self.slack = 0
         for event in self.model.events:
@@ -138,6 +156,10 @@ class Run:
         self.slack = LONG_AGO
 
     def write(self, address, data):
+        self.apply_write(address, data)
+        self.ring('write %04x %08x' % (address, data))
+
+    def apply_write(self, address, data):
         if address == 0x000A:
             self.check_threshold()
         if address == 0x0003:
@@ -148,7 +170,26 @@ class Run:
                 if data >> (4 + b) & 1:
                     assert branch.load is None or branch.load[0] != branch.count
         self.model.write(address, data)
-        self.ring('write %04x %08x' % (address, data))
+
+    def landing(self, address, data, offset):
+        # a snapshot copies at the landing edge itself, which a sample-level model can't place
+        assert self.landing_due is None and (address != 0x0003 or data & 0x30 == 0)
+        self.landing_due = dict(address=address, data=data, offset=offset)
+
+    def place_landing(self, due):
+        # the packet goes out with an earlier sample, so that the samples keep streaming under it
+        anchor = len(self.lines) - 1
+        position = anchor
+        lead = self.lines[anchor]['gap']
+        while lead < LANDING_LEAD and position > 0:
+            before = self.lines[position - 1]
+            if not isinstance(before, dict) or before.get('anchor') or before['gap'] < 8:
+                break
+            position -= 1
+            lead += before['gap']
+        assert self.lines[anchor]['gap'] >= 8
+        self.lines.insert(position, 'landing %d %d %04x %08x' % (
+            anchor - position + 1, due['offset'], due['address'], due['data']))
 
     def read(self, address):
         value = self.model.read(address)
@@ -420,6 +461,37 @@ def tapset(run):
             for address in range(base, base + 32):
                 run.read(address)
         phase += 1
+
+    # writes landing while samples stream, and sweeps that end with the picker off
+    run.write(0x0002, 0xD)
+
+    def to_block_end(b):
+        branch = run.model.branches[b]
+        goal = branch.count + 32 + (15 - branch.count) % 16
+        while branch.count < goal:
+            run.traffic(stimulus, [1 - b, b])
+
+    def coarse_set(b):
+        return any(c != ZERO for c in run.model.branches[b].coarse)
+
+    # a restart between a block's last sample and the branch's next, so that its update is dropped
+    for gap in (8, 9, 10):
+        for offset in (1, gap // 2, gap):
+            to_block_end(0)
+            assert coarse_set(0)
+            run.landing(0x0003, 0x1, offset)
+            run.traffic(stimulus, [0, 0], [8, gap])
+    run.traffic(stimulus, alternate(64))
+
+    # coarse delay moves landing on a sampling edge, one edge after it and on the next one
+    for offset, gap, anchor_branch in ((0, 8, 1), (1, 8, 1), (8, 8, 1), (9, 9, 1), (4, 8, 0)):
+        to_block_end(1)
+        address = 0x0014 + offset % 4
+        old = run.model.read(address)
+        assert run.model.branches[1].coarse[offset % 4] != ZERO
+        run.landing(address, (old & 0xFF) ^ 0x20 | old & 0x100, offset)
+        run.traffic(stimulus, [anchor_branch, 1], [8, gap])
+    run.traffic(stimulus, alternate(64))
     run.snapshot_both()
 
 

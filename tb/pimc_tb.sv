@@ -8,6 +8,7 @@ module pimc_tb;
   localparam longint RING_RESPONSE_LIMIT = 600;
   localparam longint RING_QUIET = 40;
   localparam int REPORT_LIMIT = 20;
+  localparam real LANDING_MARGIN_NS = 0.1;
 
   typedef string words_t [$];
 
@@ -39,6 +40,9 @@ module pimc_tb;
   longint ring_cycle = 0;
   longint core_aligned = -1;
   longint ring_aligned = -1;
+  real    core_edge_ns = 0.0;
+  real    core_step_ns = 1.0;
+  real    ring_edge_ns = 0.0;
 
   // ports
   logic [63:0] basis_data = '0;
@@ -107,6 +111,10 @@ module pimc_tb;
 
   longint previous_sample = 0;
   longint accept_edge = 0;
+  int     command_position = 0;
+  longint landing_countdown = 0;
+  longint landing_anchor = 0;
+  bit     ring_background = 1'b0;
   bit     reset_since_sample = 1'b1;
   longint ring_ready = 0;
   bit     core_checks = 1'b0;
@@ -164,6 +172,8 @@ module pimc_tb;
       forever begin
         #(period_ns - high_ns);
         cycle = cycle + 1;
+        core_step_ns = $realtime - core_edge_ns;
+        core_edge_ns = $realtime;
         core_in_reset = !core_sync[1];
         core_sync = {core_sync[0], rst_n};
         clk = 1'b1;
@@ -177,6 +187,7 @@ module pimc_tb;
         #(ring_phase_ns);
         forever begin
           ring_cycle = ring_cycle + 1;
+          ring_edge_ns = $realtime;
           ring_in_reset = !ring_sync[1];
           ring_sync = {ring_sync[0], ring_rst_n};
           ring_clk = 1'b1;
@@ -572,6 +583,68 @@ module pimc_tb;
     end
   endtask
 
+  // The request rises at the ring edge after the packet's last byte, and the write lands three
+  // core edges after the first core edge past it. Request edges too close to a core edge are
+  // skipped, since there the synchronizer may resolve either way.
+  function automatic longint landing_edge(longint first);
+    real request_ns;
+    real distance;
+    real fraction;
+    request_ns = ring_edge_ns + real'(first + 8 - ring_cycle) * ring_period_ns;
+    distance = (request_ns - core_edge_ns) / core_step_ns;
+    fraction = distance - $floor(distance);
+    if (fraction * core_step_ns < LANDING_MARGIN_NS || (1.0 - fraction) * core_step_ns < LANDING_MARGIN_NS) begin
+      return -1;
+    end
+    return cycle + longint'($floor(distance)) + 1 + 3;
+  endfunction
+
+  // the packet runs while the next COUNT samples stream, and the last of them is held back
+  // until the write lands exactly OFFSET cycles after its sampling edge
+  task automatic ring_landing(longint count, longint offset, logic [15:0] address, logic [31:0] data);
+    longint earliest;
+    longint first;
+    longint landing;
+    longint gap;
+    words_t next;
+    earliest = previous_sample;
+    for (int j = 1; j <= count; j++) begin
+      if (command_position + j >= commands.size() || commands[command_position + j][0] != "sample") begin
+        abort("a landing must be followed by its samples");
+        return;
+      end
+      next = commands[command_position + j];
+      gap = decimal(next[1]);
+      if (gap < 8) begin
+        abort("a landing's samples must have gaps of 8 or more");
+        return;
+      end
+      earliest = (j == 1) ? sample_target(gap) : earliest + gap;
+    end
+
+    first = (ring_ready > ring_cycle + 2) ? ring_ready : ring_cycle + 2;
+    landing = landing_edge(first);
+    while (landing < 0 || landing - offset < earliest) begin
+      first++;
+      landing = landing_edge(first);
+      if (first > ring_cycle + 64) begin
+        abort("no ring edge lands the write");
+        return;
+      end
+    end
+    landing_countdown = count;
+    landing_anchor = landing - offset;
+
+    ring_background = 1'b1;
+    ring_ready = first;
+    fork
+      begin
+        ring_access("write", address, data, '0, '0);
+        ring_background = 1'b0;
+      end
+    join_none
+  endtask
+
   // vector file
   function automatic words_t split(string line);
     words_t words;
@@ -631,6 +704,7 @@ module pimc_tb;
       "basis": return 4;
       "idle": return 2;
       "write", "read", "error_write": return 3;
+      "landing": return 5;
       "read_either": return 4;
       "forward": return 5;
       "core_reset": return 3;
@@ -690,11 +764,24 @@ module pimc_tb;
 
   task automatic run_command(words_t words);
     longint target;
+    bit     anchored;
     expected_t entry;
+
+    if (!(words[0] inside {"sample", "basis", "idle"})) begin
+      wait (!ring_background);
+    end
 
     case (words[0])
       "sample": begin
         target = sample_target(decimal(words[1]));
+        anchored = 1'b0;
+        if (landing_countdown > 0) begin
+          landing_countdown--;
+          anchored = landing_countdown == 0;
+          if (anchored) begin
+            target = landing_anchor;
+          end
+        end
         present(target, 1'b1, hex(words[2]) != 0, 32'(hex(words[3])), hex(words[4]) != 0,
                 hex(words[5]) != 0, hex(words[6]));
         if (words[7] == "none") begin
@@ -704,6 +791,9 @@ module pimc_tb;
           entry.tag = hex(words[2]) != 0;
           entry.data = 32'(hex(words[7]));
           pending.push_back(entry);
+        end
+        if (anchored && target != landing_anchor) begin
+          fail($sformatf("cycle %0d: the last sample of a landing came after edge %0d", cycle, landing_anchor));
         end
         if (target + LATENCY > last_due) begin
           last_due = target + LATENCY;
@@ -720,6 +810,7 @@ module pimc_tb;
       end
       "idle": core_wait_edge(cycle + decimal(words[1]) - 1);
       "write", "error_write": ring_access(words[0], 16'(hex(words[1])), 32'(hex(words[2])), '0, '0);
+      "landing": ring_landing(decimal(words[1]), decimal(words[2]), 16'(hex(words[3])), 32'(hex(words[4])));
       "read": ring_access(words[0], 16'(hex(words[1])), '0, 32'(hex(words[2])), '0);
       "error_read": ring_access(words[0], 16'(hex(words[1])), '0, '0, '0);
       "read_either": ring_access(words[0], 16'(hex(words[1])), '0, 32'(hex(words[2])), 32'(hex(words[3])));
@@ -779,11 +870,13 @@ module pimc_tb;
       if (finished || commands[i][0] == "end") begin
         break;
       end
+      command_position = i;
       run_command(commands[i]);
     end
 
     // drain
     if (!finished) begin
+      wait (!ring_background);
       core_wait_edge(last_due + LATENCY_BOUND + 4);
       ring_quiet("the last command");
       finish_run();
