@@ -10,13 +10,11 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins off the tree
 # the builder would give the macros a tree of their own and balance it with delay buffers at the root
 # (84 in run r08), so their pins are hung on a branch of the register tree afterwards
-set sram_pins {}
+set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    set core_clock_net [$iterm getNet]
-    $iterm disconnect
-    lappend sram_pins $iterm
+    [$inst findITerm clk] disconnect
+    lappend srams [$inst getName]
   }
 }
 
@@ -36,9 +34,9 @@ set sram_lead 60.0
 set sram_reach [expr {60 * $dbu}]
 set die_middle [expr {[[$block getDieArea] xCenter]}]
 set sides {west {} east {}}
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  dict lappend sides [expr {$x < $die_middle ? "west" : "east"}] [list $x $y $iterm]
+foreach name $srams {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  dict lappend sides [expr {$x < $die_middle ? "west" : "east"}] [list $x $y $name]
 }
 set tree_outputs {}
 foreach pin [get_pins -of_objects [get_cells -quiet clkbuf_*] -filter "direction==output"] {
@@ -53,7 +51,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 
-set sram_summary {}
+set branches {}
 dict for {side pins} $sides {
   if {[llength $pins] == 0} continue
   set sum_x 0
@@ -79,7 +77,6 @@ dict for {side pins} $sides {
     set reach [expr {2 * $reach}]
   }
   set flop_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$flop_arrival - $sram_lead}]
 
   # branch and leaf buffers
   set branch [odb::dbInst_create $block $buffer_master sram_clock_$side]
@@ -90,7 +87,8 @@ dict for {side pins} $sides {
   $branch setPlacementStatus PLACED
   set index 0
   foreach entry $pins {
-    lassign $entry x y iterm
+    lassign $entry x y name
+    set iterm [[$block findInst $name] findITerm clk]
     set leaf [odb::dbInst_create $block $buffer_master sram_clock_${side}_$index]
     set leaf_net [odb::dbNet_create $block sram_clock_${side}_$index]
     $leaf_net setSigType CLOCK
@@ -104,38 +102,19 @@ dict for {side pins} $sides {
     incr index
   }
 
-  # tap choice, measured twice: first for the branch delay, then for the arrival
-  set tap ""
-  set branch_delay 100.0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set best ""
-    set best_error 1e30
-    foreach entry $tree_outputs {
-      lassign $entry x y pin
-      if {abs($x - $center_x) + abs($y - $center_y) > $reach} continue
-      set error [expr {abs([get_property $pin arrival_max_rise] + $branch_delay - $target)}]
-      if {$error < $best_error} {
-        set best $pin
-        set best_error $error
-      }
+  # provisional tap, the nearest buffer of the tree
+  set best ""
+  set best_distance 1e30
+  foreach entry $tree_outputs {
+    lassign $entry x y pin
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance < $best_distance} {
+      set best $pin
+      set best_distance $distance
     }
-    if {$best eq ""} {
-      error "no clock buffer near the $side SRAMs"
-    }
-    if {$tap ne ""} {
-      [$branch findITerm A] disconnect
-    }
-    set tap $best
-    [$branch findITerm A] connect [$block findNet [get_full_name [get_nets -of_objects $tap]]]
-    estimate_parasitics -placement
-    set sram_arrival 0.0
-    foreach entry $pins {
-      set sram_arrival [expr {max($sram_arrival, [get_property [get_pins [[[lindex $entry 2] getInst] getName]/clk] arrival_max_rise])}]
-    }
-    set branch_delay [expr {$sram_arrival - [get_property $tap arrival_max_rise]}]
   }
-  lappend sram_summary [format "%s SRAMs: %d, tapped at %s, SRAM clock %.1f ps, flops around them %.1f ps" \
-    $side [llength $pins] [get_full_name $tap] $sram_arrival $flop_arrival]
+  [$branch findITerm A] connect [$block findNet [get_full_name [get_nets -of_objects $best]]]
+  dict set branches $side [list $pins $flop_arrival]
 }
 
 # port budgets count from the mean arrival once the tree exists
@@ -148,6 +127,50 @@ repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# tap choice on the legal placement, measured three times: the branch delay, then the arrival
+set tree_outputs {}
+foreach pin [get_pins -of_objects [get_cells -quiet clkbuf_*] -filter "direction==output"] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} continue
+  lassign [sta::pin_location $pin] x y
+  lappend tree_outputs [list [expr {round($x * $dbu * 1e6)}] [expr {round($y * $dbu * 1e6)}] $pin]
+}
+set sram_summary {}
+dict for {side entry} $branches {
+  lassign $entry pins flop_arrival
+  set branch [$block findInst sram_clock_$side]
+  lassign [$branch getLocation] center_x center_y
+  set target [expr {$flop_arrival - $sram_lead}]
+  set branch_delay 100.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set best ""
+    set best_error 1e30
+    foreach output $tree_outputs {
+      lassign $output x y pin
+      if {abs($x - $center_x) + abs($y - $center_y) > $sram_reach} continue
+      set error [expr {abs([get_property $pin arrival_max_rise] + $branch_delay - $target)}]
+      if {$error < $best_error} {
+        set best $pin
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      error "no clock buffer near the $side SRAMs"
+    }
+    [$branch findITerm A] disconnect
+    set tap $best
+    [$branch findITerm A] connect [$block findNet [get_full_name [get_nets -of_objects $tap]]]
+    estimate_parasitics -placement
+    set sram_arrival 0.0
+    foreach pin_entry $pins {
+      set name [lindex $pin_entry 2]
+      set sram_arrival [expr {max($sram_arrival, [get_property [get_pins $name/clk] arrival_max_rise])}]
+    }
+    set branch_delay [expr {$sram_arrival - [get_property $tap arrival_max_rise]}]
+  }
+  lappend sram_summary [format "%s SRAMs: %d, tapped at %s, SRAM clock %.1f ps, flops around them %.1f ps" \
+    $side [llength $pins] [get_full_name $tap] $sram_arrival $flop_arrival]
+}
 foreach line $sram_summary {
   puts $line
 }
