@@ -62,7 +62,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.digest
 	$(OPENROAD) -threads 8 -log $(LOG)/global_place.log flow/global_place.tcl
 
 $(BUILD_DIR)/place.digest: $(BUILD_DIR)/global_place.odb FORCE
-	$(call digest,$< $(LIBRARY) $(SDC) flow/place.tcl flow/clock_gates.tcl flow/report.tcl)
+	$(call digest,$< $(LIBRARY) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/report.tcl)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.digest
 	$(OPENROAD) -threads 8 -log $(LOG)/place.log flow/place.tcl

@@ -3,6 +3,7 @@ source flow/report.tcl
 open_stage global_place {ss ff}
 set block [ord::get_db_block]
 
+source flow/scan_stitch.tcl
 source flow/clock_gates.tcl
 
 # clock gates see their clock about 110 ps ahead of the flops once the tree is built (the gate and the

@@ -1,6 +1,7 @@
 .PHONY: metrics metrics-fault own-checks signoff
 
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?= --record
 OWN_CHECKS := metrics metrics-fault scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault
 
 # area, SLVT share, clock insertion and skew, and the accumulate loops on the extracted layout
@@ -27,7 +28,7 @@ own-checks:
 signoff:
 	$(MAKE) gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_OUT).status
 	$(MAKE) own-checks 2>&1 | tee $(LOG)/own_checks.txt; test $${PIPESTATUS[0]} -eq 0
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0
