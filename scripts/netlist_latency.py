@@ -256,6 +256,7 @@ def main():
     objects = os.path.join(arguments.out, 'obj')
     command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-j', str(arguments.jobs),
                '--timescale', bench.get('timescale', '1ns/1ps'), '--top-module', bench['top'],
+               '--output-split-cfuncs', '1000', '-MAKEFLAGS', 'OPT_FAST=-O1 OPT_GLOBAL=-O1',
                '-Mdir', objects, arguments.netlist, models, 'tb/models/fakeram_256x64.sv'] + bench['files']
     with open(os.path.join(arguments.out, 'build.log'), 'w') as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
