@@ -47,6 +47,10 @@ Command                                    Action and check
                                            after the previous one.
 ``write ADDR DATA``                        Ring write with hop count 0. The response must be 0x82
                                            with hop count 0, the address and zero data.
+``landing COUNT OFFSET ADDR DATA``         Ring write as for ``write``, sent while the next COUNT
+                                           sample commands run. It must land OFFSET cycles after
+                                           the sampling edge of the last of them, which the bench
+                                           holds back as needed, so its GAP is a minimum.
 ``read ADDR DATA``                         Ring read. The response must be 0x81 with DATA.
 ``read_either ADDR DATA1 DATA2``           Ring read that may return either value.
 ``error_read ADDR``                        Ring read that must get 0xC1 with zero data.
@@ -76,6 +80,12 @@ Command                                    Action and check
                                            must come, 0x81 with DATA, and no packet may follow it.
 ``end``                                    End of the file.
 ========================================== ========================================================
+
+The bench places a ``landing`` by the landing rule of the interface manual (Registers). It
+computes the core edge at which each candidate packet would land from the times of its own clock
+edges, skips request edges that fall within 0.1 ns of a core edge, and sends the packet at the
+first ring edge whose landing leaves the last sample at or after its earliest edge. The samples
+before it keep their gaps, so the packet runs under streaming traffic.
 
 After a core reset whose first high edge is k, a sample with GAP 0 is presented at edge k + 2,
 the first edge that accepts a transfer. The first sample after power-up counts the same way. The
@@ -119,7 +129,11 @@ Run            Content
 ``spacing``    both branches' 16th samples in adjacent slots followed by same-branch bursts, fixed
                gaps of 8, 9, 10, 16 and 17, then mixed gaps and burst lengths
 ``tapset``     coarse delay writes, RLS restarts and snapshots placed at chosen phases of the
-               16-sample block and of the picker load, in bursts with gaps of 8 to 17
+               16-sample block and of the picker load, in bursts with gaps of 8 to 17, then
+               writes landing under streaming samples with the picker off: branch-0 restarts
+               between a block's last sample and the branch's next at gaps of 8, 9 and 10,
+               and coarse delay moves landing on a sampling edge, one edge after it and on
+               the next one
 ``correlator`` both windows ending in adjacent slots under back-to-back traffic, same-branch bursts
                with gaps of 9 and 10, a restart by a ``CORR_SHIFT`` write, over a span of three
                windows; map read back
@@ -192,43 +206,96 @@ from a sampling edge to its output. Every output must have the same distance, 16
 its last divided by the number of outputs less one. It is 8.00 when the samples come back to
 back.
 
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all runs together (``signoff run
+signoff/pimc.toml --only coverage``), against a bar of 90% for each. No exclusion is configured.
+
+======== ============== =====
+Measure  Covered        Share
+======== ============== =====
+Lines    1,874 of 1,901 98.6%
+Branches 689 of 710     97.0%
+======== ============== =====
+
+The points left fall into three groups. The arms of ``pimc_product_pkg`` that end in a ``return``
+are taken in every run, but Verilator places their counters after the jump, so they never count. The unused state codes of ``pimc_regs`` and ``pimc_ring_if``, byte position 0 in the
+payload case, which ``parse`` excludes, and the hold arm of the divider, whose clock gate opens
+only on start, busy or reset, are unreachable by construction. The ring side's ``WAIT_ARM`` state
+is not reached at the specified clocks, because the core drops its acknowledge long before the
+ring side can accept another request. A core that leaves its reset stretch while the request is
+still high, and an access that finishes after its request has fallen, need a reset placed within
+a few cycles of a handshake edge, and no run places one there.
+
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic (``signoff run
-signoff/pimc.toml -j 4 --only lock,design,bench,mutants``). At commit c203bd4 the bench catches
-28 of 30 (one by a hang, one proved equivalent) and 18 of 20 (two set aside: the map RAM's enable
-while idle and an RLS hold register). Four survive, and each was traced through the RTL:
+signoff/pimc.toml -j 3 --only bench,mutants``). At commit 2cb1e83 the bench catches 28 of 30 (one
+by a hang, two others proved equivalent) and 19 of 20 (two others set aside: the map RAM's enable
+while idle and an RLS hold register). Three survive, and each was traced through the RTL:
 
 === ============================================ ==============================================
 #   Mutant                                       Why no run catches it
 === ============================================ ==============================================
-10  ``u_reciprocal.quotient[12]`` stuck at 1 on  The divider's clock gate opens only on start,
+11  ``u_reciprocal.quotient[12]`` stuck at 1 on  The divider's clock gate opens only on start,
     the hold path (``pimc_reciprocal.sv``)       busy or reset, every divide starts from zero
                                                  and shifts in all 26 bits, and the quotient is
                                                  read only after the divide. No input sequence
                                                  shows it; the proof did not finish.
-15  inverted clock on the gate of branch 1, tap  The register's data and enable come from
+16  inverted clock on the gate of branch 1, tap  The register's data and enable come from
     3 (``pimc_clock_gate.sv``)                   rising-edge flops and hold for the whole cycle,
                                                  and the coefficient is next read at least 8
                                                  cycles later, so loading on the falling edge
                                                  stores the same value. Not visible in
                                                  zero-delay simulation.
-109 ``sample_branch`` stuck at 1 in the branch-0 Needs a branch-0 restart written to land between
-    clear of ``start_delay``                     a block-end sample and the next sample of
-    (``pimc_coarse_filter.sv``)                  branch 0, at most 10 cycles later. The bench
-                                                 completes each ring write before the next
-                                                 sample, and the core edge at which a ring write
-                                                 lands is not specified, so the bench cannot
-                                                 place it. The opposite case (a branch-0 restart
-                                                 after a branch-1 block end) is caught by
-                                                 ``tapset``.
 110 ``~abort`` stuck at 1 in ``step_next``       The step counter is reloaded at the next launch
     (``pimc_rls_update.sv``)                     and is not read while the engine is idle, so
                                                  an abort that leaves it counting changes no
                                                  output; the proof did not finish.
 === ============================================ ==============================================
 
-Mutant 109 is a weakness of the bench: a background ring write with a specified landing edge
-would reach it. The numbers of the draw move when the RTL changes (109 was 108 before the
-pipelining of the coarse filter).
+Mutant 109 (``sample_branch`` stuck at 1 in the branch-0 clear of ``start_delay``) survived until
+the bench could land a ring write between a block's last sample and the branch's next, at most 10
+cycles later. The ``landing`` writes of ``tapset`` now catch it. The same writes were run with the
+bench's landing rule moved one edge early and one edge late, and both fail ``tapset``, so the rule
+holds to the cycle. The numbers of the draw move when the RTL changes (11 and 16 were 10 and 15
+before the product functions moved into ``pimc_product_pkg``).
+
+Netlists
+--------
+
+Sign-off's gate-level check runs every bench run on ``files.synth`` and on the final netlist, from
+three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
+gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
+There is no final netlist yet, so that half of the check fails.
+
+``make netlist-latency`` checks the latency on a netlist (``NETLIST``, by default
+``$(BUILD_DIR)/final.v``) against the specification's bound of 18 cycles (``LATENCY_LIMIT``).
+``scripts/netlist_latency.py`` models every cell from its TT Liberty function without delay, takes
+the SRAM model and the ICGx1 model from ``tb/models/`` and gives the ICGx1 model to every other
+clock gate under its own name. It builds the bench on the netlist and runs every entry of
+``bench.plusargs``. It fails when the build fails, when a run fails or prints no ``FIGURE
+latency_cycles`` line, or when a figure is above the limit. ``make netlist-latency-fault`` sets
+the limit to 15 and passes only when the check fails on the latency alone.
+
+========== ======= ============
+Run        Latency Run time (s)
+========== ======= ============
+workload   16      15
+spacing    16      6
+tapset     16      22
+correlator 16      11
+span       16      35
+picker     16      18
+resets     16      9
+protocol   16      14
+rls        16      11
+registers  16      14
+powerup    16      6
+========== ======= ============
+
+The table is for the synthesized netlist of run r07, which has no scan chains. The models and
+the build take 243 s and the runs, three at a time, 60 s, so the check takes about 5 minutes. A
+second call reuses the build, and the fault check then takes 16 s.
