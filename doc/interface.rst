@@ -7,31 +7,31 @@ and the timing rules behind the values are in the specification (``specification
 Ports
 -----
 
-=================== ===== === ===== =========== =================================================
-Port                Width Dir Edge  Clock       Function
-=================== ===== === ===== =========== =================================================
-``basis_data``      64    in  west  ``clk``     own term (63:32) and cross term (31:0)
-``basis_valid``     1     in  west  ``clk``     basis word present
-``basis_tag``       1     in  west  ``clk``     branch of the basis word
-``rx_data``         32    in  west  ``clk``     receive sample, I (31:16) and Q (15:0)
-``rx_valid``        1     in  west  ``clk``     receive sample present
-``rx_tag``          1     in  west  ``clk``     branch of the receive sample
-``cancel_data``     32    out east  ``clk``     final residual, I (31:16) and Q (15:0)
-``cancel_valid``    1     out east  ``clk``     output present, 16 cycles after its input
-``cancel_tag``      1     out east  ``clk``     branch of the output
-``ring_clk``        1     in  north             ring clock, 100 MHz
-``ring_rst_n``      1     in  north             ring reset, active low
+=================== ===== === ===== ============ =================================================
+Port                Width Dir Edge  Clock        Function
+=================== ===== === ===== ============ =================================================
+``basis_data``      64    in  west  ``clk``      own term (63:32) and cross term (31:0)
+``basis_valid``     1     in  west  ``clk``      basis word present
+``basis_tag``       1     in  west  ``clk``      branch of the basis word
+``rx_data``         32    in  west  ``clk``      receive sample, I (31:16) and Q (15:0)
+``rx_valid``        1     in  west  ``clk``      receive sample present
+``rx_tag``          1     in  west  ``clk``      branch of the receive sample
+``cancel_data``     32    out east  ``clk``      final residual, I (31:16) and Q (15:0)
+``cancel_valid``    1     out east  ``clk``      output present, 16 cycles after its input
+``cancel_tag``      1     out east  ``clk``      branch of the output
+``ring_clk``        1     in  north              ring clock, 100 MHz
+``ring_rst_n``      1     in  north              ring reset, active low
 ``ring_in_data``    8     in  north ``ring_clk`` ring bytes in
 ``ring_in_strobe``  1     in  north ``ring_clk`` ring byte present
 ``ring_out_data``   8     out north ``ring_clk`` ring bytes out
 ``ring_out_strobe`` 1     out north ``ring_clk`` ring byte present
-``clk``             1     in  south             core clock, 1.0625 GHz
-``rst_n``           1     in  south             core reset, active low
-``scan_en``         1     in  south             scan shift enable
-``test_mode``       1     in  south             test mode
-``scan_in``         8     in  south             scan chain inputs
-``scan_out``        8     out south             scan chain outputs
-=================== ===== === ===== =========== =================================================
+``clk``             1     in  south              core clock, 1.0625 GHz
+``rst_n``           1     in  south              core reset, active low
+``scan_en``         1     in  south              scan shift enable
+``test_mode``       1     in  south              test mode
+``scan_in``         8     in  south              scan chain inputs
+``scan_out``        8     out south              scan chain outputs
+=================== ===== === ===== ============ =================================================
 
 Every sample value is two's complement. All inputs are captured at the rising edge of their
 clock, and all outputs are launched from registers on it. The branch tags take the values 0 and
@@ -41,14 +41,14 @@ sample slot. ``cancel_data`` and ``cancel_tag`` are zero while ``cancel_valid`` 
 Input and output budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-============================= ============ =====================================
-Ports                         Budget       Source or sink
-============================= ============ =====================================
-``basis_*``                   input 376 ps adjacent basis generator
-``rx_*``                      input 470 ps digital down-converter across the die
+============================= ============= =====================================
+Ports                         Budget        Source or sink
+============================= ============= =====================================
+``basis_*``                   input 376 ps  adjacent basis generator
+``rx_*``                      input 470 ps  digital down-converter across the die
 ``cancel_*``                  output 424 ps adjacent fronthaul framer
-``ring_in_*``, ``ring_out_*`` 4 ns         configuration ring
-============================= ============ =====================================
+``ring_in_*``, ``ring_out_*`` 4 ns          configuration ring
+============================= ============= =====================================
 
 Ring
 ----

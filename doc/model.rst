@@ -98,6 +98,10 @@ Command                                             Meaning
                                                     response 0xFF with zero data
 ``overrun ADDR DATA``                               two reads of ADDR back to back, one response
                                                     0x81 with DATA, ``overrun`` set
+``landing COUNT OFFSET ADDR DATA``                  ring write sent while the next COUNT samples
+                                                    stream; the last of them is held back until
+                                                    the write lands OFFSET cycles (decimal) after
+                                                    its sampling edge
 ``end``                                             end of the run
 =================================================== =============================================
 
@@ -114,7 +118,7 @@ Run          Samples File (kB) Receive Residual first Residual last
 ============ ======= ========= ======= ============== ==============
 workload     8,000   402       -23.2   -27.0          -49.0
 spacing      3,012   154       -25.0   -26.8          -41.7
-tapset       6,125   318       -25.8   -25.4          -27.9
+tapset       7,515   379       -25.7   -25.4          -26.2
 correlator   5,544   281       -26.7   -29.8          -47.3
 span         24,008  1,207     -27.1   -28.2          -45.2
 picker       11,350  572       -24.6   -24.2          -30.6

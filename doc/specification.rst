@@ -158,7 +158,8 @@ k = 0 to 7), and the configuration fields that the datapath reads. A change made
 write or a picker load takes effect at the branch's next sample. The port registers hold the
 sample for one edge, so the configuration and the pending commands are taken at the edge after
 the sampling edge, and a write that lands at that edge takes effect at the next sample. The edge
-at which a ring write lands is not visible at the ports.
+at which a ring write lands follows from the ring edge of its last byte, as the interface manual
+gives in its section on registers.
 
 The coarse regressor is ``u_k = term T_k of x(i - D_k)``, and the fine regressor is
 ``v_k = term S_k of x(i - L_k)``, or zero where ``V_k`` is clear.
@@ -201,16 +202,16 @@ Committing at the fetch rather than at the sampling edge gives the same outputs,
 sample in flight the committed coefficients are those that the last sample used. The table shows both cases
 for one branch.
 
-======================== ============================= ================================
-Event                    Same branch back to back       Same branch 24 cycles apart
-======================== ============================= ================================
-sample n starts          0                              0
-e(n) ready               15                             15
-d(n) tap k ready         about 18 + k                   about 18 + k
-sample n + 1 starts      8 (uses f(n + 1), not d(n))    24 (d(n) pending)
-sample n + 2 starts      16                             48
+========================= ============================= ================================
+Event                     Same branch back to back       Same branch 24 cycles apart
+========================= ============================= ================================
+sample n starts           0                              0
+e(n) ready                15                             15
+d(n) tap k ready          about 18 + k                   about 18 + k
+sample n + 1 starts       8 (uses f(n + 1), not d(n))    24 (d(n) pending)
+sample n + 2 starts       16                             48
 tap k of n + 2 multiplied 20 + k, d(n) bypassed         52 + k, d(n) committed at 48
-======================== ============================= ================================
+========================= ============================= ================================
 
 Tap-set generations
 ~~~~~~~~~~~~~~~~~~~

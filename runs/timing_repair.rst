@@ -36,18 +36,18 @@ Run r05 (RTL 4f76aea, flow 68bd216) has all but the last RTL changes::
     scan enable tree: 4 levels, worst load slew 562.4 ps
     SLVT                      4987 (4.8 %)
 
-====================================== ============ ============
-Figure                                 r04          r05
-====================================== ============ ============
-setup WNS at SS                        -407.8 ps    -59.0 ps
-setup TNS at SS                        -599.6 ns    -54.7 ns
-hold at SS / FF, no repair             -4.1 / -12.9 -4.5 / -12.4 ps
-fine / coarse accumulate loop          +497 / +489  +446 / +478 ps
-read register to product, fine / coarse -150 / -171 +51 / -29 ps
-standard cells, taps aside             98,516       102,899
-SLVT share                             0 %          4.8 %
-utilization                            54.6 %       55.0 %
-====================================== ============ ============
+======================================= ============ ============
+Figure                                  r04          r05
+======================================= ============ ============
+setup WNS at SS                         -407.8 ps    -59.0 ps
+setup TNS at SS                         -599.6 ns    -54.7 ns
+hold at SS / FF, no repair              -4.1 / -12.9 -4.5 / -12.4 ps
+fine / coarse accumulate loop           +497 / +489  +446 / +478 ps
+read register to product, fine / coarse -150 / -171  +51 / -29 ps
+standard cells, taps aside              98,516       102,899
+SLVT share                              0 %          4.8 %
+utilization                             54.6 %       55.0 %
+======================================= ============ ============
 
 The repair stopped at a wall near -57 ps. The endpoints there are 14 to 34 cells deep with about
 920 ps of cell delay and under 50 ps of wire: the RLS lanes (``wide_reg`` to ``pair_sum``),
