@@ -72,19 +72,19 @@ stronger scan enable tree, and meets setup at placement with the 25 ps repair ma
     scan enable tree: 5 levels, worst load slew 214.3 ps
     SLVT                      2008 (1.9 %)
 
-====================================== ============ ============
-Figure                                 r05          r06
-====================================== ============ ============
-setup WNS at SS                        -59.0 ps     +9.6 ps
-setup TNS at SS                        -54.7 ns     0.0 ns
-hold at SS / FF, no repair             -4.5 / -12.4 -5.4 / -12.8 ps
-read register to product, fine / coarse +51 / -29  +64 / +37 ps
-scan enable slew                       562 ps       214 ps
-synthesized cells                      100,428      105,307
-standard cells placed, taps aside      102,899      107,642
-SLVT share                             4.8 %        1.9 %
-run time, 8 threads                    17 min place  17 min in all
-====================================== ============ ============
+======================================= ============ ============
+Figure                                  r05          r06
+======================================= ============ ============
+setup WNS at SS                         -59.0 ps     +9.6 ps
+setup TNS at SS                         -54.7 ns     0.0 ns
+hold at SS / FF, no repair              -4.5 / -12.4 -5.4 / -12.8 ps
+read register to product, fine / coarse +51 / -29    +64 / +37 ps
+scan enable slew                        562 ps       214 ps
+synthesized cells                       100,428      105,307
+standard cells placed, taps aside       102,899      107,642
+SLVT share                              4.8 %        1.9 %
+run time, 8 threads                     17 min place  17 min in all
+======================================= ============ ============
 
 The pipeline registers cost about 2,100 flops and 4,900 cells. The slack is read with placement
 parasitics and ideal clocks, so it still has to hold after the clock tree and routing. Hold is
