@@ -107,7 +107,7 @@ early: $(BUILD_DIR)/global_place.odb
 ci: function ci-flow early check-floorplan-fault
 
 function:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # vectors from the reference model, checked against the committed ones
 model:

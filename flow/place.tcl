@@ -6,15 +6,26 @@ set block [ord::get_db_block]
 source flow/scan_stitch.tcl
 source flow/clock_gates.tcl
 
+# constraints again, since the lockup latch now exists
+read_constraints func
+
 # clock gates see their clock about 110 ps ahead of the flops once the tree is built (the gate and the
-# buffer level below it, run r09), so their enable paths are repaired against that earlier edge
+# buffer level below it, run r09), so their enable paths are repaired against that earlier edge;
+# the gated outputs are set back to zero, since an ideal latency on a pin also reaches its fanout
 set gate_clock_pins {}
+set gated_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"]] {
-  if {[get_property $pin lib_pin_name] eq "CLK"} {
-    lappend gate_clock_pins $pin
+  switch [get_property $pin lib_pin_name] {
+    CLK {
+      lappend gate_clock_pins $pin
+    }
+    GCLK {
+      lappend gated_clock_pins $pin
+    }
   }
 }
 set_clock_latency -110 $gate_clock_pins
+set_clock_latency 0 $gated_clock_pins
 
 # scan enable tree
 # scan_en is constant under the func case analysis, so the resizer leaves its 16,000 loads alone, and
