@@ -47,9 +47,13 @@ set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan ports, 40% of the clk period for the tester
+# chain 7 starts on the ring flops, so its input follows ring_clk
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$ring_clock -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
