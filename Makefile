@@ -82,7 +82,7 @@ ci-flow: $(BUILD_DIR)/global_place.odb
 	CHECK_DB=$< $(OPENROAD) -log $(LOG)/check_global_place.log scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD_DIR)/place.odb
-	CHECK_DB=$< CHECK_REPAIRED=1 $(OPENROAD) -log $(LOG)/check_place.log scripts/check_floorplan.tcl
+	CHECK_DB=$< CHECK_REPAIRED=1 SCAN_CHAINS=8 $(OPENROAD) -log $(LOG)/check_place.log scripts/check_floorplan.tcl
 
 # must fail: hist0 turned R90 and clk moved to the north edge
 check-floorplan-fault: $(BUILD_DIR)/global_place.odb

@@ -59,7 +59,7 @@ while {[llength [set scan_loads [get_pins -of_objects [get_nets scan_en] -filter
       }
       set location [list [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
       insert_buffer -buffer_cell $scan_buffer -net scan_en -load_pins $pins -location $location \
-        -buffer_name scan_enable_$level -net_name scan_enable_$level
+        -buffer_name scan_enable_buffer_$level -net_name scan_enable_$level
       incr index
     }
   }

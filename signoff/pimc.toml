@@ -64,6 +64,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into eight chains after synthesis, and scan_out is tied low in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch of scan chain 7 between the last ring_clk flop and the first clk flop, transparent while ring_clk is low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
