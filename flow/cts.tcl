@@ -135,6 +135,8 @@ foreach pin [get_pins -of_objects [get_cells -quiet clkbuf_*] -filter "direction
   lassign [sta::pin_location $pin] x y
   lappend tree_outputs [list [expr {round($x * $dbu * 1e6)}] [expr {round($y * $dbu * 1e6)}] $pin]
 }
+# the tree's upper levels stand near the middle of the die, so taps early enough lie up to 150 um away
+set tap_reach [expr {150 * $dbu}]
 set sram_summary {}
 dict for {side entry} $branches {
   lassign $entry pins flop_arrival
@@ -147,7 +149,7 @@ dict for {side entry} $branches {
     set best_error 1e30
     foreach output $tree_outputs {
       lassign $output x y pin
-      if {abs($x - $center_x) + abs($y - $center_y) > $sram_reach} continue
+      if {abs($x - $center_x) + abs($y - $center_y) > $tap_reach} continue
       set error [expr {abs([get_property $pin arrival_max_rise] + $branch_delay - $target)}]
       if {$error < $best_error} {
         set best $pin
