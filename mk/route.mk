@@ -1,0 +1,56 @@
+THREADS ?= 8
+export THREADS
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CORNERS := ss tt ff
+
+.PHONY: route final gds views
+
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+
+$(BUILD_DIR)/route.digest: $(BUILD_DIR)/cts.odb FORCE
+	$(call digest,$< $(LIBRARY) $(SDC) flow/route.tcl flow/names.tcl flow/report.tcl)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
+	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
+
+$(BUILD_DIR)/final.digest: $(BUILD_DIR)/route.odb FORCE
+	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
+
+# the shift constraints need a session of their own, since a mode's port budgets can't be read twice
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.digest
+	$(OPENROAD) -threads $(THREADS) -log $(LOG)/finish.log flow/finish.tcl
+	printf '%s\n' 'source flow/load.tcl' 'set ::clock_tree_built 1' 'open_stage final ss shift' \
+	  'write_sdc -no_timestamp $$build_dir/final_shift.sdc' | $(OPENROAD_SHELL) > $(LOG)/finish_shift.log
+
+# stream
+# the technology file names its LEFs relative to the DEF's folder, and a path that misses drops every via
+# with only a warning; the SRAM has no layout and stays an empty cell
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/gds.digest: $(BUILD_DIR)/final.odb FORCE
+	$(call digest,$(BUILD_DIR)/final.def $(STREAM_LEFS) $(STREAM_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.digest
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/final.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/stream.log 2>&1
+
+# hand-off views
+$(BUILD_DIR)/views.digest: $(BUILD_DIR)/final.odb FORCE
+	$(call digest,$< flow/settings.tcl flow/load.tcl constraints/views.sdc flow/views.tcl flow/pin_order.tcl)
+
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
+	$(foreach corner,$(CORNERS),CORNER=$(corner) $(OPENROAD) -threads $(THREADS) -log $(LOG)/views_$(corner).log flow/views.tcl &&) true
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/$(DESIGN).v
+	cp $(BUILD_DIR)/final_func.sdc $(BUILD_DIR)/views/$(DESIGN)_func.sdc
+	cp $(BUILD_DIR)/final_shift.sdc $(BUILD_DIR)/views/$(DESIGN)_shift.sdc
+	$(OPENROAD) -log $(LOG)/pin_order.log flow/pin_order.tcl
