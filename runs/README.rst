@@ -108,7 +108,29 @@ without taps. The records beside this file give the cause and the fix.
      - not routed
      - 115,320
      - 57.36 %
+   * - r09
+     - scripts before 8da60b1, on the r07 placement (trial)
+     - 4
+     - clock tree with split clock gates, setup and hold repair
+     - +14.9 after setup repair
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - r10
+     - 8da60b1 (RTL dd6e339)
+     - 4
+     - placement and clock tree, setup and hold repair
+     - +15.0
+     - 0.0
+     - +22.6 / +10.0
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08).
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10).

@@ -26,7 +26,7 @@ and clocked the SRAMs 180 ps after their flops, which cost 167 ps of hold on the
 pins and most of the 5,350 hold buffers. The script stopped in its last report, so no database was
 kept.
 
-Run r10 (commit 1291ffa, new netlist)
+Run r10 (commit 8da60b1, new netlist)
 -------------------------------------
 
 Two changes followed. Placement repairs the enable paths against a clock 110 ps earlier at every
