@@ -1,6 +1,9 @@
 include = "signoff/pimc.limits.toml"
 design = "design.json"
 
+# about 130,000 cells flat, so every tool gets three times its usual time
+patience = 3
+
 # the flow's build folder, which another run can name with -D build=...
 [vars]
 build = "build/pimc"
