@@ -44,7 +44,9 @@ check_antennas -report_file $build_dir/reports/antennas.txt
 
 # detailed route
 set start [clock seconds]
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 \
+# ROUTE_ITERATIONS below the router's 64 gives a quick route that keeps its violations
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations \
   -verbose 1
 set detailed_seconds [expr {[clock seconds] - $start}]
 if {![design_is_routed]} {

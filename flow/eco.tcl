@@ -1,0 +1,62 @@
+source flow/load.tcl
+source flow/report.tcl
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set ::clock_tree_built 1
+open_stage route {ss ff}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_stage eco_routed
+
+# cells as routed
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on the extracted wires, setup at SS, then hold at SS and FF
+global_route -start_incremental
+unset_dont_use [get_lib_cells $dont_use_slvt]
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
+cap_slvt
+set_dont_use $dont_use_slvt
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# nets of every new, resized or moved cell lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO"
+}
+write_db $build_dir/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_stage eco
+puts [exec cat $build_dir/reports/eco_routed_summary.txt $build_dir/reports/eco_summary.txt]
