@@ -37,6 +37,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 estimate_parasitics -global_routing
 report_timing_stage hold_repair
+write_db $build_dir/global_route.odb
 
 # antennas
 # the platform's LEFs carry no antenna rules and it has no diode cell, so this check has nothing to judge
