@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one flow run that decided something. Slack is setup at SS and hold at SS and FF,
-read at the stage reached, with placement parasitics and ideal clocks. Overflow and DRC count
-come from global and detailed routing, which no run has reached yet. Cells are standard cells
+read at the stage reached: with placement parasitics and ideal clocks up to r07, with propagated
+clocks after that, and with global-route parasitics where the row says so. Overflow comes from
+global routing and the DRC count from the detailed router. Cells are standard cells
 without taps. The records beside this file give the cause and the fix.
 
 .. list-table::
@@ -130,7 +131,40 @@ without taps. The records beside this file give the cause and the fix.
      - not routed
      - not read
      - not read
+   * - r11
+     - d0eb554 to 8b48eed (RTL dd6e339)
+     - 4
+     - scan, clock trees, global routing, first detailed-routing pass (stopped in the second)
+     - -26.5 at global route
+     - -1.8
+     - +17.2 / +9.7
+     - 0
+     - 27,820 after the first pass
+     - 124,318 after the clock trees
+     - 59.80 %
+   * - r12
+     - 3a6d856, from the clock-tree database of r11
+     - 4
+     - global routing, first detailed-routing pass (stopped in the second)
+     - -26.5 at global route
+     - -1.8
+     - +17.2 / +9.7
+     - 0
+     - 27,820 after the first pass
+     - not read
+     - not read
+   * - r13
+     - 3a6d856, the clock-tree database of r11, filled, no signal wires
+     - 4
+     - whole sign-off run on the unrouted layout
+     - not run (no routed net)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - 124,318
+     - 59.80 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10).
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``.

@@ -52,3 +52,32 @@ violations::
 
 Its second pass reached 20% in 18 minutes. At that pace the router would not have ended in time
 for a whole sign-off run in this session, so r11 was stopped there.
+
+Run r12 (commit 3a6d856, from the clock-tree database of r11)
+-------------------------------------------------------------
+
+Routing was started again with ``ROUTE_ITERATIONS=1`` at 14 threads, to end after the first pass
+and leave time for a whole sign-off run on a routed layout with its violations. Global routing and
+its hold repair gave the same figures as in r11, and the first pass the same count, in 56 minutes::
+
+    [INFO DRT-0199]   Number of violations = 27820.
+    [INFO DRT-0267] cpu time = 11:50:15, elapsed time = 00:55:42, memory = 37504.13 (MB), peak = 40340.91 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+``-droute_end_iter 1`` still starts a second pass, so the router would not have written a database
+in time, and r12 was stopped there. The route stage now also writes the globally routed database
+(``global_route.odb``), from which the detailed router can be started again. Nothing is known yet
+of the violations' kinds and places: the router writes its report only at its end.
+
+Run r13: sign-off on the unrouted layout
+----------------------------------------
+
+The whole sign-off run was made on the clock-tree database of r11, with instances renamed apart
+from nets, rows filled and no signal wires (``build/unrouted``, ``signoff run signoff/pimc.toml
+-D build=build/unrouted --record``). No GDS was streamed. Every timing check stops on it, since
+extraction finds no routed net::
+
+    ERROR parasitics   0 of 1 items passed, 30 s
+            error run: extraction found no routed net
+
+The checks of the netlist and of the placement do run on it.

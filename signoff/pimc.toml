@@ -80,12 +80,12 @@ reason = "both resets pass through their own two-flop synchronizer before any re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.request", "u_regs.acknowledge", "u_regs.busy"]
+from = ["u_ring_if.request_reg", "u_regs.acknowledge_reg", "u_regs.busy_reg"]
 reason = "four-phase handshake lines, each into a two-flop pimc_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_if.request_address*", "u_ring_if.request_write", "u_ring_if.request_data*", "u_regs.read_data*"]
+from = ["u_ring_if.request_address*", "u_ring_if.request_write_reg", "u_ring_if.request_data*", "u_regs.read_data*"]
 reason = "held stable while the request or acknowledge that qualifies them is high, and sampled only behind the synchronized qualifier"
 
 # boundary cells and the budgets of ports that the locked limits leave to the implementation
