@@ -81,3 +81,28 @@ extraction finds no routed net::
             error run: extraction found no routed net
 
 The checks of the netlist and of the placement do run on it.
+
+The run ended ``SIGNOFF FAIL`` after 31 minutes at 14 jobs::
+
+    SIGNOFF FAIL pimc (not signed off): 14 passed; failed: crossings, power, ir, corners, parasitics,
+    clocks, electrical, sdc, constrained, exceptions; open: routing, drc, lvs, slack; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+=============================================== ==================================================
+Checks                                          Result on the unrouted layout
+=============================================== ==================================================
+lock, design, bench, coverage, mutants          pass
+gatesim                                         pass, 22 of 22 (synthesized and final netlist)
+size, equiv, rtl, structure                     pass (the lockup latch is the one listed latch)
+placement, macros, grid                         pass
+crossings                                       fail: the entries named the handshake registers
+                                                without ``_reg``; with the names corrected a
+                                                crossings run on the same layout passes 5 of 5
+routing, drc, lvs                               open: no signal wires, no GDS
+parasitics, corners and every timing check      stopped: extraction finds no routed net
+power, ir                                       stopped for the same reason
+antenna                                         not applicable: the kit has no antenna rules
+=============================================== ==================================================
+
+``runs/signoff.csv`` was written by this run (``--record``), so its wire length is zero and its
+areas are those of the unrouted layout. It has to be recorded again from the first routed run.

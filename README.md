@@ -41,7 +41,7 @@ sign-off has run on extracted parasitics.
 | Static IR drop | 3% per rail | not run: needs extracted parasitics | r13 |
 | DRC, LVS | clean | not run: no routed GDS | r13 |
 | Gate-level simulation | every run, synthesized and final netlist | 22 of 22 pass | sign-off `gatesim`, r13 |
-| Equivalence, final to synthesized netlist | proved | 6 of 6 | sign-off `equiv`, r13 |
+| Equivalence, final to synthesized netlist and to the RTL | proved | 6 of 6, 7 of 7 | sign-off `equiv`, `rtl`, r13 |
 | Antennas | clean | nothing to judge: the kit has no antenna rules | r13 |
 
 Figures that rest on the SRAM's typical-only model (the SRAM paths and the SRAM power) are
@@ -66,8 +66,9 @@ Closed:
 - the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
   input: scan shift through all eight chains, the four-state simulation and the latency on the
   netlist pass on the clock-tree netlist of run r11;
-- in the whole sign-off run r13 on the unrouted layout: lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, structure, placement, macros and grid pass.
+- in the whole sign-off run r13 on the unrouted layout (verdict `SIGNOFF FAIL`): lock, design,
+  bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid and goals
+  pass (`runs/first_route.rst`).
 
 Open, each in `signoff/pending` with its figure:
 - detailed routing has not finished. Its first pass takes about 56 minutes at 14 threads and
@@ -83,6 +84,8 @@ Open, each in `signoff/pending` with its figure:
   exceptions) stopped in r13 like the others, since extraction finds no routed net;
 - `make signoff` has not been run from a clean checkout: r11 was built stage by stage in one
   build folder, across the commits that the runs table gives;
+- `runs/signoff.csv` holds the figures of the unrouted run r13 and has to be recorded again from
+  the first routed run;
 - hold repair after the tree inserted 12,147 buffers, most of them on the chains' QN to SI steps,
   which `func` mode times too; the HB delay cells, which would take fewer, are barred with the
   other sub-x1 cells;
