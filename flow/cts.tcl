@@ -191,7 +191,12 @@ cap_slvt
 set_dont_use $dont_use_slvt
 detailed_placement
 estimate_parasitics -placement
+# the HB delay cells give one cell where a string of BUFx2 would be needed, so they are freed for hold repair
+# alone (r11 took 12,147 buffers without them)
+set hold_cells [get_lib_cells $hold_delay_cells]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 write_db $build_dir/cts.odb

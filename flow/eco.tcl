@@ -26,7 +26,10 @@ set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
 cap_slvt
 set_dont_use $dont_use_slvt
+set hold_cells [get_lib_cells $hold_delay_cells]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+set_dont_use $hold_cells
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

@@ -41,6 +41,8 @@ set hold_corners {ss ff}
 # DFFHQx4 has no scan twin, and the sub-x1 drives crowd pin access
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set dont_use_slvt {*_ASAP7_75t_SL}
+# delay cells, barred with the other sub-x1 cells, freed for hold repair alone
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
 
 set tie_high TIEHIx1_ASAP7_75t_$primary_suffix
 set tie_low TIELOx1_ASAP7_75t_$primary_suffix

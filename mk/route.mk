@@ -1,6 +1,7 @@
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
-export THREADS ROUTE_ITERATIONS
+ROUTE_SECONDS ?=
+export THREADS ROUTE_ITERATIONS ROUTE_SECONDS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := ss tt ff
@@ -13,7 +14,7 @@ gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 $(BUILD_DIR)/route.digest: $(BUILD_DIR)/cts.odb FORCE
-	$(call digest,$< $(LIBRARY) $(SDC) flow/route.tcl flow/names.tcl flow/report.tcl,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call digest,$< $(LIBRARY) $(SDC) flow/route.tcl flow/names.tcl flow/report.tcl,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SECONDS=$(ROUTE_SECONDS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl

@@ -1,7 +1,8 @@
-.PHONY: metrics metrics-fault own-checks signoff
+.PHONY: metrics metrics-fault own-checks signoff signoff-run own-checks-record
 
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?= --record
+SIGNOFF_JOBS ?= 8
 OWN_CHECKS := metrics metrics-fault scan-shift scan-shift-fault four-state four-state-fault netlist-latency netlist-latency-fault
 
 # area, SLVT share, clock insertion and skew, and the accumulate loops on the extracted layout
@@ -24,11 +25,20 @@ own-checks:
 	done; \
 	test -z "$$failed"
 
-# every stage from an empty build folder to GDS and views, the whole sign-off run and the own checks
+# every stage from an empty build folder to GDS and views, then the whole sign-off run and the own checks side
+# by side (the own checks are single-threaded simulations)
 signoff:
 	$(MAKE) gds views
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	  echo $${PIPESTATUS[0]} > $(SIGNOFF_OUT).status
-	$(MAKE) own-checks 2>&1 | tee $(LOG)/own_checks.txt; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(LOG)
+	$(MAKE) -j2 --no-print-directory signoff-run own-checks-record
 	test "$$(cat $(SIGNOFF_OUT).status)" = 0
+	test "$$(cat $(LOG)/own_checks.status)" = 0
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).status
+	tail -5 $(SIGNOFF_OUT).log
+
+own-checks-record:
+	$(MAKE) --no-print-directory own-checks > $(LOG)/own_checks.txt 2>&1; echo $$? > $(LOG)/own_checks.status
+	cat $(LOG)/own_checks.txt
