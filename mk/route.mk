@@ -6,7 +6,7 @@ export THREADS ROUTE_ITERATIONS ROUTE_SECONDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := ss tt ff
 
-.PHONY: route final gds views
+.PHONY: route final gds views picture
 
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.odb
@@ -56,3 +56,7 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
 	cp $(BUILD_DIR)/final_func.sdc $(BUILD_DIR)/views/$(DESIGN)_func.sdc
 	cp $(BUILD_DIR)/final_shift.sdc $(BUILD_DIR)/views/$(DESIGN)_shift.sdc
 	$(OPENROAD) -log $(LOG)/pin_order.log flow/pin_order.tcl
+
+# layout picture for the README, committed by hand with the run that made it
+picture: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -log $(LOG)/picture.log flow/picture.tcl
