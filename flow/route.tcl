@@ -27,9 +27,15 @@ write_guides $build_dir/route.guide
 estimate_parasitics -global_routing
 report_timing_stage global_route
 
-# hold repair on routed lengths
-# the new buffers and the cells that legalisation moves are routed again incrementally
+# setup and hold repair on routed lengths
+# global-route parasitics cost about 27 ps of setup against the tree's estimate (r11), so setup is repaired
+# here with margin; the new buffers and the cells that legalisation moves are routed again incrementally
 global_route -start_incremental
+unset_dont_use [get_lib_cells $dont_use_slvt]
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 15 -repair_tns 50 -verbose
+cap_slvt
+set_dont_use $dont_use_slvt
 set hold_cells [get_lib_cells $hold_delay_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
