@@ -6,9 +6,10 @@ export THREADS ROUTE_ITERATIONS ROUTE_SECONDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := ss tt ff
 
-.PHONY: route final gds views picture
+.PHONY: route eco final gds views picture
 
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
@@ -19,7 +20,17 @@ $(BUILD_DIR)/route.digest: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
 
-$(BUILD_DIR)/final.digest: $(BUILD_DIR)/route.odb FORCE
+# repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
+ECO_ROUTE_PASSES ?= 16
+export ECO_ROUTE_PASSES
+
+$(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
+	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
+	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
+
+$(BUILD_DIR)/final.digest: $(BUILD_DIR)/eco.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
 
 # the shift constraints need a session of their own, since a mode's port budgets can't be read twice
