@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # routed parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+read_spef $build_dir/eco_routed.spef
 report_timing_stage eco_routed
 
 # cells as routed
@@ -19,8 +21,126 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on the extracted wires, setup at SS, then hold at SS and FF
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# every data input meets a buffer first; the placement flow left four ports on a flop or gate
+set clock_port_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_port_names [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_port_names} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]] &&
+        ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xCenter]) / double($dbu)}] [expr {([$box yCenter]) / double($dbu)}]]
+  set core [$block getCoreArea]
+  set location [list [expr {min(max([lindex $location 0], [$core xMin] / double($dbu) + 2), [$core xMax] / double($dbu) - 2)}] \
+    [expr {min(max([lindex $location 1], [$core yMin] / double($dbu) + 2), [$core yMax] / double($dbu) - 2)}]]
+  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+    -buffer_name port_buffer_$safe -net_name ${safe}_buffered
+  puts "eco: buffer at input $name"
+}
+
+# far clock sinks
+# the tree builder left a few leaves whose sinks lie over 100 um from their buffer (TT clock slew 88 ps,
+# limit 60, in r14), so on a leaf whose slew at SS passes 60 ps the flops over 60 um away get a buffer of
+# their own at their centre; buffers and gates of the trunk are left as built
+set clock_far 60.0
+set clock_slew_limit 60.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set register [string match {SDF*} [[[$iterm getInst] getMaster] getName]]
+    if {$register && (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_far} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  set location [list [expr {$sum_x / double([llength $far]) / $dbu}] [expr {$sum_y / double([llength $far]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_suffix -net [$net getName] -load_pins $far \
+    -location $location -buffer_name clock_far_[$net getId] -net_name clock_far_net_[$net getId]
+  puts "eco: [llength $far] sinks of [$net getName] behind clock_far_[$net getId]"
+}
+
+# slew and capacitance
+# a fresh session holds no global route, so the repairs below work on placement estimates, which were
+# within 8 ps of the extracted setup slack in r14
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# a driver still over the slew limit on its routed wire is sized up, to the first equivalent of at least
+# 2.5 times its area in the same threshold flavour
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells $name]
+  set master [get_lib_cells -of_objects $cell]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} [get_name $master] -> stem flavour]} continue
+  set area [get_property $master area]
+  set candidates {}
+  foreach candidate [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$flavour] {
+    if {[regexp {xp|x1p} [get_name $candidate]] || ![sta::equiv_cells $master $candidate]} continue
+    lappend candidates [list [get_property $candidate area] $candidate]
+  }
+  set choice ""
+  foreach entry [lsort -real -index 0 $candidates] {
+    set choice [lindex $entry 1]
+    if {[lindex $entry 0] >= 2.5 * $area} break
+  }
+  if {$choice ne "" && [get_name $choice] ne [get_name $master]} {
+    replace_cell $cell $choice
+    puts "eco: $name [get_name $master] to [get_name $choice]"
+  }
+}
+
+# setup at SS, then hold at SS and FF
 unset_dont_use [get_lib_cells $dont_use_slvt]
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose

@@ -164,8 +164,19 @@ without taps. The records beside this file give the cause and the fix.
      - not routed
      - 124,318
      - 59.80 %
+   * - r14
+     - b30c8ba, ``make signoff`` in a fresh clone
+     - 4
+     - routed, filled, GDS and views; whole sign-off run
+     - +8.6 (sign-off, extracted)
+     - 0
+     - +2.2 (sign-off, worst of SS and FF)
+     - 0
+     - 0 after seven passes
+     - 121,228
+     - 59.60 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``. ``signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r13.
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14). ``signoff.csv``
+is written by ``signoff run --record`` and holds the figures of run r14.

@@ -1,0 +1,105 @@
+Routed sign-off
+===============
+
+Run r14 is the first run that reaches a routed layout. It was made by ``make signoff`` in a fresh
+clone of commit b30c8ba with an empty build folder, at 14 threads for routing and 14 sign-off
+jobs (``THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14``). Every stage from synthesis to GDS and
+the hand-off views ran in that one command, followed by the whole sign-off run and the own
+checks side by side.
+
+Hold buffers
+------------
+
+Hold repair may now use the HB delay cells, which the sub-x1 dont_use had barred. After the
+clock trees it inserted 4,848 hold cells where r11 needed 12,147 buffers, and the block came out
+at 120,858 standard cells against 124,318::
+
+    [INFO RSZ-0046] Found 9035 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4848 hold buffers.
+
+Repair at global route
+----------------------
+
+Global-route parasitics cost about 27 ps of setup against the tree's estimate, as in r11. The
+route stage now repairs setup at SS with a 15 ps margin before its hold repair::
+
+    before repair   setup ss wns -26.1 ps tns -1820.8 ps
+    after repair    setup ss wns 13.5 ps tns 0.0 ps   hold ss wns 22.1 ps   hold ff wns 9.8 ps
+
+Global routing had no overflow. M2 carried 51.3% and M3 46.0% of their adjusted capacity, M6
+and M7 under 5%.
+
+Detailed routing
+----------------
+
+The router is now stepped one pass at a time. Its own first pass is followed by repair passes
+that rip up only the nets at a violation, without the two further passes over every net that
+the router's default schedule runs (each as long as the first at this size). The stage ended
+clean after seven passes in 106 minutes, 40 GB at peak:
+
+====== ============================ ========== ============
+Pass   Ripup                        Violations Elapsed (s)
+====== ============================ ========== ============
+0      every net                    27,597     1,638
+1      nets at a violation          8,042      4,414
+2      nets at a violation          364        5,936
+3      nets at a violation          13         6,205
+4      nets at a violation          1          6,230
+5      nets at a violation          1          6,256
+6      nets at a violation          0          6,384
+====== ============================ ========== ============
+
+The first pass left mostly M2 end-of-line keep-out, recheck and short markers (7,260, 5,710 and
+1,921 of them). The time budget did not bind. OpenROAD's own timing on the extracted layout gave
+setup +8.6 ps at SS and hold +19.9 ps at SS and +3.7 ps at FF.
+
+Sign-off
+--------
+
+The whole sign-off run ended ``SIGNOFF FAIL`` after 39 minutes::
+
+    SIGNOFF FAIL pimc (not signed off): 17 passed; failed: routing, power, drc, lvs, corners,
+    parasitics, slack; open: ir, clocks, electrical; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+The seven failed checks fail only because their pending rows had nothing left to excuse. Each
+of them passed every item of its own: routing (the router's checker afresh, opens, shorts),
+drc on 87 of the die's 435 windows, lvs by tracing the GDS to the cells' pins, parasitics,
+corners, slack and power. The lock comparison had no locked copy beside the clean clone's folder
+and reported not applicable; it passes in the working checkout.
+
+=================================== ============================================================
+Check                               Result
+=================================== ============================================================
+slack                               setup +8.6 ps, hold +2.2 ps, both modes, every corner
+power                               62.56 mW at TT with each SRAM at 2 mW (estimate)
+ir                                  VDD 5.35 % (37.5 mV) at u_basis_store.u_hist0.u_ram, limit 3;
+                                    VSS passes
+clocks                              TT clock slew 87.9 ps, limit 60, on 4 of 18,986 pins
+electrical                          38 pins over the 0.25 ns slew limit at SS, worst 0.584 ns on
+                                    an INVx1 driving 8 loads; inputs ring_in_strobe, ring_rst_n
+                                    and rst_n meet a flop or gate with no buffer
+gatesim, equiv, rtl, crossings      pass (22 of 22, 6 of 6, 7 of 7, 5 of 5)
+bench, coverage, mutants, design    pass
+=================================== ============================================================
+
+The four clock pins are u_input.sample_basis flops at the west edge whose leaf buffer stands
+120 um east, beside the other six flops of the same clock-gate group. The drop gathers at the
+west and north edges: the ten VDD sites of the assumed bump lattice lie 30 to 50 um from them,
+against 18 VSS sites. Even the middle of the block reads 8 to 10 mV, so the drop is mostly the
+spread along the M8 and M9 straps.
+
+Own checks
+----------
+
+All eight passed on this run's final netlist and extracted layout: utilization on the core
+59.60%, SLVT 2.07% (2,510 of 121,228 cells), ``clk`` insertion 207.6 to 380.2 ps at SS (mean
+356.0), ``ring_clk`` 145.8 to 158.8 ps, accumulate loops +471.6 ps (fine) and +442.2 ps
+(coarse) at SS, latency 16 cycles in all 11 netlist runs, scan shift through all eight chains,
+the four-state run with 836 known samples, and each must-fail case.
+
+Not checked
+-----------
+
+The DRC deck ran on a sample of windows, as sign-off draws them. The SRAM's power and its paths
+rest on its typical-only model and are estimates.
