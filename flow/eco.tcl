@@ -173,28 +173,11 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+set summary [open $build_dir/reports/eco_route.txt w]
+puts $summary "eco: [dict size $touched] nets routed again"
+close $summary
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-# the router first routes the opened nets around the kept wires, then repairs only where a violation stands,
-# pass by pass up to ECO_ROUTE_PASSES, so that it also works on what the main route left
-set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 16}]
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 1 -single_step_dr -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
-puts "eco route: pass 0 violations [detailed_route_num_drvs]"
-for {set pass 1} {$pass < $passes && [detailed_route_num_drvs] > 0} {incr pass} {
-  drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 [expr {8 << min(($pass - 1) / 7, 4)}] 32 8 0.95 0 true
-  puts "eco route: pass $pass violations [detailed_route_num_drvs]"
-}
-set violations [detailed_route_num_drvs]
-drt::step_end
-set summary [open $build_dir/reports/eco_route.txt w]
-puts $summary "eco: [dict size $touched] nets routed again, router violations $violations after $pass passes"
-close $summary
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
-write_db $build_dir/eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_timing_stage eco
-puts [exec cat $build_dir/reports/eco_routed_summary.txt $build_dir/reports/eco_summary.txt]
+# the router runs in a session of its own, since the extracted parasitics and the router together
+# outgrow the machine's 47 GB
+write_db $build_dir/eco_placed.odb

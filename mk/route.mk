@@ -25,10 +25,11 @@ ECO_ROUTE_PASSES ?= 16
 export ECO_ROUTE_PASSES
 
 $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
-	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES))
+	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
+	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco_route.log flow/eco_route.tcl
 
 $(BUILD_DIR)/final.digest: $(BUILD_DIR)/eco.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
