@@ -21,17 +21,20 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
+# the stage stands outside the chain to GDS until its router fits the machine: at 14 threads it ran out of
+# memory on the routed database (runs r15 and r16)
 ECO_ROUTE_PASSES ?= 16
+ECO_THREADS ?= 6
 export ECO_ROUTE_PASSES
 
 $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
-	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES))
+	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_THREADS=$(ECO_THREADS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
-	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco_route.log flow/eco_route.tcl
+	THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOG)/eco_route.log flow/eco_route.tcl
 
-$(BUILD_DIR)/final.digest: $(BUILD_DIR)/eco.odb FORCE
+$(BUILD_DIR)/final.digest: $(BUILD_DIR)/route.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
 
 # the shift constraints need a session of their own, since a mode's port budgets can't be read twice

@@ -175,8 +175,30 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after seven passes
      - 121,228
      - 59.60 %
+   * - r15
+     - 29a6749, ECO on the routed database of r14
+     - 4
+     - ECO repair done; router stopped out of memory at 49 GB
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - r16
+     - a36ec65, ECO router in a session of its own at 14 threads
+     - 4
+     - ECO router stopped with a segmentation fault at 47 GB
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14). ``signoff.csv``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r16). ``signoff.csv``
 is written by ``signoff run --record`` and holds the figures of run r14.

@@ -103,3 +103,28 @@ Not checked
 
 The DRC deck ran on a sample of windows, as sign-off draws them. The SRAM's power and its paths
 rest on its typical-only model and are estimates.
+
+ECO on the routed database, runs r15 and r16
+--------------------------------------------
+
+The ECO stage was run twice on the routed database of r14 (commits 29a6749 and a36ec65), to
+repair the clock and electrical misses. Its repair part worked both times on the extracted
+parasitics::
+
+    eco: buffer at input ring_in_strobe      (and ring_rst_n, rst_n, test_mode)
+    eco: 4 sinks of clknet_1_1_0_u_input.bundle_clk_4 behind clock_far_111611
+    [INFO RSZ-0034] Found 96 slew violations.
+    [INFO RSZ-0038] Inserted 168 buffers in 83 nets.
+    eco: _101237_ INVx1_ASAP7_75t_R to INVx6_ASAP7_75t_R
+    eco: _183657_ BUFx2_ASAP7_75t_L to BUFx10_ASAP7_75t_L
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    eco: 1440 nets to route again
+
+The router did not finish either time. In r15 the repair and the router shared one session,
+which the kernel stopped at 49 GB (out of memory) while the router read its guides. In r16 the
+router ran in a session of its own at 14 threads, reached the machine's 47 GB in its first pass
+and stopped with a segmentation fault. The main route of r14 peaked at 40 GB at the same thread
+count, so the incremental pass on a routed database takes more. The stage now routes at
+``ECO_THREADS`` (6 by default) and stands outside the chain to GDS, so that ``make signoff``
+builds what r14 built. No ECO database has reached sign-off.

@@ -84,9 +84,10 @@ Open, each in `signoff/pending` with its figure:
   buffer, against 60 ps;
 - data slew at SS exceeds 0.25 ns on 38 pins (worst 0.584 ns behind an INVx1 driving 8 loads),
   and the inputs `ring_in_strobe`, `ring_rst_n` and `rst_n` meet a flop or gate with no buffer;
-- the ECO stage (`flow/eco.tcl`, `make eco`) that buffers the inputs, gives far clock sinks their
-  own buffer and repairs slew and timing on the routed database has not yet been taken through a
-  whole sign-off run;
+- the ECO stage (`make eco`: `flow/eco.tcl`, then `flow/eco_route.tcl`) buffers the inputs,
+  gives the far clock sinks their own buffer and repairs slew on the routed database of r14, but
+  its router ran out of the machine's memory at 14 threads (runs r15 and r16). It now routes at 6
+  threads and stands outside the chain to GDS, and no ECO database has reached sign-off;
 - the block is about 2.5 times the planned 49,000 cells (121,228 routed), so the outline is larger
   than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
@@ -116,7 +117,7 @@ floorplan check on a database broken on purpose. Other targets:
 | `make place` | synthesis, floorplan, power grid, placement with the scan chains and the split clock gates |
 | `make cts` | clock trees, the SRAM clock branch, setup and hold repair |
 | `make route` | global routing, setup and hold repair, detailed routing pass by pass (`ROUTE_ITERATIONS` caps the passes, `ROUTE_SECONDS` sets an optional time budget) |
-| `make eco` | repair on the extracted routed database: input buffers, far clock sinks, slew, setup and hold, then the changed nets routed again (`ECO_ROUTE_PASSES`) |
+| `make eco` | repair on the extracted routed database (input buffers, far clock sinks, slew, setup and hold), then the changed nets routed again in a session of their own (`ECO_ROUTE_PASSES`, `ECO_THREADS`); not yet part of the chain to GDS |
 | `make final gds views` | filled rows, final database, DEF, netlist and SDC; GDS; LEF, Liberty at SS, TT and FF, SPEF, pin order |
 | `make signoff` | every stage to GDS and views, then the whole sign-off run with `--record` and the own checks side by side |
 | `make picture` | the layout picture of the final database |
