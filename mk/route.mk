@@ -21,8 +21,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
-# the stage stands outside the chain to GDS until its router fits the machine: at 14 threads it ran out of
-# memory on the routed database (runs r15 and r16)
+# the stage stands outside the chain to GDS until its router works on the repaired database: at 14 threads
+# it ran out of memory, and at 6 its first pass met millions of markers (runs r15 to r17)
 ECO_ROUTE_PASSES ?= 16
 ECO_THREADS ?= 6
 export ECO_ROUTE_PASSES

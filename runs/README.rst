@@ -197,8 +197,19 @@ without taps. The records beside this file give the cause and the fix.
      - not routed
      - not read
      - not read
+   * - r17
+     - 5272739, ECO router alone at 6 threads on the repaired database of r16
+     - 4
+     - stopped in the first pass at 70% with 2,358,247 markers, 43.7 GB
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r16). ``signoff.csv``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17). ``signoff.csv``
 is written by ``signoff run --record`` and holds the figures of run r14.

@@ -128,3 +128,15 @@ and stopped with a segmentation fault. The main route of r14 peaked at 40 GB at 
 count, so the incremental pass on a routed database takes more. The stage now routes at
 ``ECO_THREADS`` (6 by default) and stands outside the chain to GDS, so that ``make signoff``
 builds what r14 built. No ECO database has reached sign-off.
+
+Run r17 started the router again on the repaired database of r16 at 6 threads (commit 5272739).
+Memory stayed at about 43 GB, so the thread count is not what fills it. After 42 minutes its
+first pass, which should only route the 1,440 opened nets, stood at 70% with 2,358,247 markers::
+
+    Completing 70% with 2358247 violations.
+    elapsed time = 00:42:22, memory = 43677.59 (MB).
+
+The run was stopped there. The count says that the kept wiring no longer fits the repaired
+placement. The suspect is the legalisation in the repair session, which runs with the one-site
+padding of the main route on every cell, but this was not checked. The ECO stays open.
+

@@ -86,8 +86,11 @@ Open, each in `signoff/pending` with its figure:
   and the inputs `ring_in_strobe`, `ring_rst_n` and `rst_n` meet a flop or gate with no buffer;
 - the ECO stage (`make eco`: `flow/eco.tcl`, then `flow/eco_route.tcl`) buffers the inputs,
   gives the far clock sinks their own buffer and repairs slew on the routed database of r14, but
-  its router ran out of the machine's memory at 14 threads (runs r15 and r16). It now routes at 6
-  threads and stands outside the chain to GDS, and no ECO database has reached sign-off;
+  its router ran out of the machine's memory at 14 threads (runs r15 and r16), and at 6 threads
+  (r17) its first pass on the repaired database stood at 2.4 million markers after 42 minutes and
+  was stopped, which points at the repair session's legalisation moving cells under the kept
+  wiring (not checked). The stage stands outside the chain to GDS, and no ECO database has reached
+  sign-off;
 - the block is about 2.5 times the planned 49,000 cells (121,228 routed), so the outline is larger
   than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
