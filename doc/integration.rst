@@ -84,10 +84,21 @@ Power
 -----
 
 The block's grid ends in an M8 and M9 mesh at the chip grid's pitch, and its M9 straps are the
-supply pins. The static drop analysis of the block feeds each rail only at bump sites, assumed to
-be one per rail every 50 um on the chip grid's M9 straps over the block, with each of the six
-SRAMs drawing 2 mW. The SoC must place the bumps at least this densely over both instances, or
-the block's drop figure does not hold.
+supply pins. Each M8 and M9 strap is a pair of 1.6 um lines 5.6 um apart, since these layers allow
+lines at most 2 um wide. The static drop analysis of the block feeds each rail only at bump sites,
+assumed to be one per rail every 50 um, with each of the six SRAMs drawing 2 mW. A bump site lies
+where the rail's M8 and M9 pairs cross, and its pad is taken to cover the four crossings of the
+lines (a 7.2 um square). The sites, relative to the die's lower left corner, are:
+
+=====  ==============================  ==============================
+Rail   x (um)                          y (um)
+=====  ==============================  ==============================
+VDD    40.74 + 50 i, i = 0 to 4        32.57 + 50 j, j = 0 to 2
+VSS    15.74 + 50 i, i = 0 to 5        7.57 + 50 j, j = 0 to 2
+=====  ==============================  ==============================
+
+The SoC must place the bumps on these sites over both instances, or the block's drop figure does
+not hold.
 
 The specification's limit of 3% per rail covers the drop inside the block, from the bumps to the
 cells. The drop in the package and the chip grid up to the bumps adds to it, so the SoC's budget

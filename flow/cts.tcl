@@ -124,6 +124,57 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# far clock sinks
+# the builder left a few leaves whose flops lie over 100 um from their buffer (TT clock slew 88 ps, limit
+# 60, in r14), so on a leaf whose SS slew passes 60 ps the flops over 60 um away get a buffer of their own
+set clock_far [expr {60 * $dbu}]
+set clock_slew_limit 60.0
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set register [string match SDF* [[[$iterm getInst] getMaster] getName]]
+    if {$register && abs($x - $driver_x) + abs($y - $driver_y) > $clock_far} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  set location [list [expr {$sum_x / double([llength $far]) / $dbu}] [expr {$sum_y / double([llength $far]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_suffix -net [$net getName] -load_pins $far \
+    -location $location -buffer_name clock_far_[$net getId] -net_name clock_far_net_[$net getId]
+  [$block findNet [get_full_name [get_nets -of_objects [lindex $far 0]]]] setSigType CLOCK
+  puts "far clock sinks: [llength $far] of [$net getName], worst slew [format %.1f $worst] ps"
+  incr far_buffers
+}
+puts "far clock sinks: $far_buffers buffers"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -182,6 +233,13 @@ foreach inst [$block getInsts] {
   }
 }
 report_timing_stage cts_tree
+
+# slew and capacitance, test_mode's case lifted as at placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
 
 # setup at SS with SLVT allowed, then hold at SS and FF
 unset_dont_use [get_lib_cells $dont_use_slvt]

@@ -71,8 +71,37 @@ while {[llength [set scan_loads [get_pins -of_objects [get_nets scan_en] -filter
   set scan_fanout 6
 }
 
+# input buffers
+# once the scan enable has its tree, every input but the clocks meets a buffer at its pin, so the driver that the top sees is always the same
+# cell; three inputs met a gate or a synchronizer directly in run r14
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_ports [get_ports {clk ring_clk}]
+foreach port [get_ports -filter "direction==input"] {
+  if {[lsearch -exact [get_full_name $clock_ports] [get_full_name $port]] >= 0} continue
+  set net [get_nets -of_objects $port]
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _]
+  insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -location [list $x $y] \
+    -buffer_name input_buffer_$name -net_name ${name}_buffered
+  puts "input buffer on [get_full_name $port]"
+}
+
+# test_mode is constant in both modes, so the resizer would leave its inverters alone (an INVx1 on eight
+# loads reached 584 ps at SS in r14); its case is lifted for the repair and set back as func.sdc has it
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -27,10 +27,14 @@ write_guides $build_dir/route.guide
 estimate_parasitics -global_routing
 report_timing_stage global_route
 
-# setup and hold repair on routed lengths
+# slew, setup and hold repair on routed lengths
 # global-route parasitics cost about 27 ps of setup against the tree's estimate (r11), so setup is repaired
 # here with margin; the new buffers and the cells that legalisation moves are routed again incrementally
 global_route -start_incremental
+# long routed nets first: a NOR2x1 on a 71 um detour reached 281 ps of slew in r14 (limit 250)
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports test_mode]
 unset_dont_use [get_lib_cells $dont_use_slvt]
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 15 -repair_tns 50 -verbose

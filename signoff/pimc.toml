@@ -14,39 +14,144 @@ odb = "$build/final.odb"
 gds = "$build/final.gds"
 
 # drop analysis fed only at the chip grid's assumed bump sites: one a rail every 50 um, where the
-# rail's M8 and M9 straps cross (flow/pdn.tcl)
+# rail's M8 and M9 straps cross (flow/pdn.tcl). Each strap is a pair of lines 5.6 um apart, so a bump
+# pad lands on the four crossings of its site, and each crossing is one feed point
 [power]
 sources.VDD = [
-  ["M9", 40.74, 40.74],
-  ["M9", 40.74, 90.74],
-  ["M9", 90.74, 40.74],
-  ["M9", 90.74, 90.74],
-  ["M9", 140.74, 40.74],
-  ["M9", 140.74, 90.74],
-  ["M9", 190.74, 40.74],
-  ["M9", 190.74, 90.74],
-  ["M9", 240.74, 40.74],
-  ["M9", 240.74, 90.74],
+  ["M9", 37.94, 29.77],
+  ["M9", 37.94, 35.37],
+  ["M9", 43.54, 29.77],
+  ["M9", 43.54, 35.37],
+  ["M9", 37.94, 79.77],
+  ["M9", 37.94, 85.37],
+  ["M9", 43.54, 79.77],
+  ["M9", 43.54, 85.37],
+  ["M9", 37.94, 129.77],
+  ["M9", 37.94, 135.37],
+  ["M9", 43.54, 129.77],
+  ["M9", 43.54, 135.37],
+  ["M9", 87.94, 29.77],
+  ["M9", 87.94, 35.37],
+  ["M9", 93.54, 29.77],
+  ["M9", 93.54, 35.37],
+  ["M9", 87.94, 79.77],
+  ["M9", 87.94, 85.37],
+  ["M9", 93.54, 79.77],
+  ["M9", 93.54, 85.37],
+  ["M9", 87.94, 129.77],
+  ["M9", 87.94, 135.37],
+  ["M9", 93.54, 129.77],
+  ["M9", 93.54, 135.37],
+  ["M9", 137.94, 29.77],
+  ["M9", 137.94, 35.37],
+  ["M9", 143.54, 29.77],
+  ["M9", 143.54, 35.37],
+  ["M9", 137.94, 79.77],
+  ["M9", 137.94, 85.37],
+  ["M9", 143.54, 79.77],
+  ["M9", 143.54, 85.37],
+  ["M9", 137.94, 129.77],
+  ["M9", 137.94, 135.37],
+  ["M9", 143.54, 129.77],
+  ["M9", 143.54, 135.37],
+  ["M9", 187.94, 29.77],
+  ["M9", 187.94, 35.37],
+  ["M9", 193.54, 29.77],
+  ["M9", 193.54, 35.37],
+  ["M9", 187.94, 79.77],
+  ["M9", 187.94, 85.37],
+  ["M9", 193.54, 79.77],
+  ["M9", 193.54, 85.37],
+  ["M9", 187.94, 129.77],
+  ["M9", 187.94, 135.37],
+  ["M9", 193.54, 129.77],
+  ["M9", 193.54, 135.37],
+  ["M9", 237.94, 29.77],
+  ["M9", 237.94, 35.37],
+  ["M9", 243.54, 29.77],
+  ["M9", 243.54, 35.37],
+  ["M9", 237.94, 79.77],
+  ["M9", 237.94, 85.37],
+  ["M9", 243.54, 79.77],
+  ["M9", 243.54, 85.37],
+  ["M9", 237.94, 129.77],
+  ["M9", 237.94, 135.37],
+  ["M9", 243.54, 129.77],
+  ["M9", 243.54, 135.37],
 ]
 sources.VSS = [
-  ["M9", 15.74, 15.74],
-  ["M9", 15.74, 65.74],
-  ["M9", 15.74, 115.74],
-  ["M9", 65.74, 15.74],
-  ["M9", 65.74, 65.74],
-  ["M9", 65.74, 115.74],
-  ["M9", 115.74, 15.74],
-  ["M9", 115.74, 65.74],
-  ["M9", 115.74, 115.74],
-  ["M9", 165.74, 15.74],
-  ["M9", 165.74, 65.74],
-  ["M9", 165.74, 115.74],
-  ["M9", 215.74, 15.74],
-  ["M9", 215.74, 65.74],
-  ["M9", 215.74, 115.74],
-  ["M9", 265.74, 15.74],
-  ["M9", 265.74, 65.74],
-  ["M9", 265.74, 115.74],
+  ["M9", 12.94, 4.77],
+  ["M9", 12.94, 10.37],
+  ["M9", 18.54, 4.77],
+  ["M9", 18.54, 10.37],
+  ["M9", 12.94, 54.77],
+  ["M9", 12.94, 60.37],
+  ["M9", 18.54, 54.77],
+  ["M9", 18.54, 60.37],
+  ["M9", 12.94, 104.77],
+  ["M9", 12.94, 110.37],
+  ["M9", 18.54, 104.77],
+  ["M9", 18.54, 110.37],
+  ["M9", 62.94, 4.77],
+  ["M9", 62.94, 10.37],
+  ["M9", 68.54, 4.77],
+  ["M9", 68.54, 10.37],
+  ["M9", 62.94, 54.77],
+  ["M9", 62.94, 60.37],
+  ["M9", 68.54, 54.77],
+  ["M9", 68.54, 60.37],
+  ["M9", 62.94, 104.77],
+  ["M9", 62.94, 110.37],
+  ["M9", 68.54, 104.77],
+  ["M9", 68.54, 110.37],
+  ["M9", 112.94, 4.77],
+  ["M9", 112.94, 10.37],
+  ["M9", 118.54, 4.77],
+  ["M9", 118.54, 10.37],
+  ["M9", 112.94, 54.77],
+  ["M9", 112.94, 60.37],
+  ["M9", 118.54, 54.77],
+  ["M9", 118.54, 60.37],
+  ["M9", 112.94, 104.77],
+  ["M9", 112.94, 110.37],
+  ["M9", 118.54, 104.77],
+  ["M9", 118.54, 110.37],
+  ["M9", 162.94, 4.77],
+  ["M9", 162.94, 10.37],
+  ["M9", 168.54, 4.77],
+  ["M9", 168.54, 10.37],
+  ["M9", 162.94, 54.77],
+  ["M9", 162.94, 60.37],
+  ["M9", 168.54, 54.77],
+  ["M9", 168.54, 60.37],
+  ["M9", 162.94, 104.77],
+  ["M9", 162.94, 110.37],
+  ["M9", 168.54, 104.77],
+  ["M9", 168.54, 110.37],
+  ["M9", 212.94, 4.77],
+  ["M9", 212.94, 10.37],
+  ["M9", 218.54, 4.77],
+  ["M9", 218.54, 10.37],
+  ["M9", 212.94, 54.77],
+  ["M9", 212.94, 60.37],
+  ["M9", 218.54, 54.77],
+  ["M9", 218.54, 60.37],
+  ["M9", 212.94, 104.77],
+  ["M9", 212.94, 110.37],
+  ["M9", 218.54, 104.77],
+  ["M9", 218.54, 110.37],
+  ["M9", 262.94, 4.77],
+  ["M9", 262.94, 10.37],
+  ["M9", 268.54, 4.77],
+  ["M9", 268.54, 10.37],
+  ["M9", 262.94, 54.77],
+  ["M9", 262.94, 60.37],
+  ["M9", 268.54, 54.77],
+  ["M9", 268.54, 60.37],
+  ["M9", 262.94, 104.77],
+  ["M9", 262.94, 110.37],
+  ["M9", 268.54, 104.77],
+  ["M9", 268.54, 110.37],
 ]
 
 [[mode]]
