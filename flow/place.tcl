@@ -76,9 +76,8 @@ while {[llength [set scan_loads [get_pins -of_objects [get_nets scan_en] -filter
 # cell; three inputs met a gate or a synchronizer directly in run r14
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set clock_ports [get_ports {clk ring_clk}]
 foreach port [get_ports -filter "direction==input"] {
-  if {[lsearch -exact [get_full_name $clock_ports] [get_full_name $port]] >= 0} continue
+  if {[get_full_name $port] in {clk ring_clk}} continue
   set net [get_nets -of_objects $port]
   set bare 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
