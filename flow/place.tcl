@@ -76,23 +76,24 @@ while {[llength [set scan_loads [get_pins -of_objects [get_nets scan_en] -filter
 # cell; three inputs met a gate or a synchronizer directly in run r14
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-foreach port [get_ports -filter "direction==input"] {
-  if {[get_full_name $port] in {clk ring_clk}} continue
-  set net [get_nets -of_objects $port]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk} || $net eq "NULL"} continue
   set bare 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }
   if {!$bare} continue
-  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-  set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _]
-  insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -location [list $x $y] \
-    -buffer_name input_buffer_$name -net_name ${name}_buffered
-  puts "input buffer on [get_full_name $port]"
+  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] \
+    -buffer_name input_buffer_$safe -net_name ${safe}_buffered
+  puts "input buffer on $name"
 }
 
 # test_mode is constant in both modes, so the resizer would leave its inverters alone (an INVx1 on eight
