@@ -3,7 +3,7 @@ if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 set ::clock_tree_built 1
-open_stage route ss
+open_stage slew_eco ss
 set_propagated_clock [all_clocks]
 
 # row fill

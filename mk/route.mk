@@ -6,9 +6,10 @@ export THREADS ROUTE_ITERATIONS ROUTE_SECONDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNERS := ss tt ff
 
-.PHONY: route eco final gds views picture
+.PHONY: route slew-eco eco final gds views picture
 
 route: $(BUILD_DIR)/route.odb
+slew-eco: $(BUILD_DIR)/slew_eco.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -19,6 +20,14 @@ $(BUILD_DIR)/route.digest: $(BUILD_DIR)/cts.odb FORCE
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
+
+# drivers over the slew limit on their extracted wires take the SLVT cell of the same footprint, with
+# no wire changed
+$(BUILD_DIR)/slew_eco.digest: $(BUILD_DIR)/route.odb FORCE
+	$(call digest,$< $(BUILD_DIR)/route.spef $(LIBRARY) $(SDC) flow/slew_eco.tcl flow/report.tcl)
+
+$(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
+	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
 # the stage stands outside the chain to GDS until its router works on the repaired database: at 14 threads
@@ -34,7 +43,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
 	THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOG)/eco_route.log flow/eco_route.tcl
 
-$(BUILD_DIR)/final.digest: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/final.digest: $(BUILD_DIR)/slew_eco.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
 
 # the shift constraints need a session of their own, since a mode's port budgets can't be read twice
