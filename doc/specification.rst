@@ -471,6 +471,9 @@ West pins carry the basis and receive inputs, basis nearest the history macros. 
 the cancelled output. Ring pins are at the north edge, toward the east. The clock pin is at the
 middle of the south edge, with the scan and reset pins beside it. Signals use M1 to M7. The
 block grid has M1 and M2 rails, M5 and M6 straps over the cells and the macros, and M7 straps,
-joined to an M8 and M9 mesh at the chip grid's pitch whose M9 straps are the supply pins.
+joined to an M8 and M9 mesh at the chip grid's pitch whose M9 straps are the supply pins. Each
+M8 and M9 strap is a pair of 1.6 um lines 5.6 um apart, because those layers allow lines of at
+most 2 um, and the M8 rows are placed so that each rail has three rows of bump sites over the
+core's height (the sites are listed in the integration notes).
 
 Standard cells are LVT and RVT, with SLVT on at most 25% of the cells.
