@@ -269,7 +269,8 @@ Netlists
 Sign-off's gate-level check runs every bench run on ``files.synth`` and on the final netlist, from
 three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
 gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
-There is no final netlist yet, so that half of the check fails.
+In the whole sign-off run r19 both netlists pass (22 of 22 items), and ``make netlist-latency``
+gives 16 cycles in all 11 runs on the final netlist.
 
 ``make netlist-latency`` checks the latency on a netlist (``NETLIST``, by default
 ``$(BUILD_DIR)/final.v``) against the specification's bound of 18 cycles (``LATENCY_LIMIT``).
