@@ -116,7 +116,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on a database broken on purpose. Through `.ci/run` with an empty home on a fresh
-clone of commit 5272739 it passed in about 20 minutes. Other targets:
+clone of commit b477d36 it passed in about 15 minutes. Other targets:
 
 | Target | Does |
 |---|---|
