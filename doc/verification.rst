@@ -269,8 +269,16 @@ Netlists
 Sign-off's gate-level check runs every bench run on ``files.synth`` and on the final netlist, from
 three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
 gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
-In the whole sign-off run r19 both netlists pass (22 of 22 items), and ``make netlist-latency``
+In the whole sign-off run r20 both netlists pass (22 of 22 items), and ``make netlist-latency``
 gives 16 cycles in all 11 runs on the final netlist.
+
+Sign-off's ``equiv`` check proves the final netlist equal to the synthesized one, register by
+register (6 of 6 items). Its ``rtl`` check compares the final netlist with the RTL and passes 7 of
+7 items, but is not a full proof: 11 of 57,939 compare points (among them
+``u_correlator.square_rows[293]`` and ``u_rls_update.lambda[1:0]``) rest on random runs of
+20,000 cycles. Both compare with ``scan_en`` and ``test_mode`` at 0 and leave the ``scan_out``
+outputs out. Only the scan shift simulation (``make scan-shift``) exercises those outputs, by
+shifting every chain on the final netlist.
 
 ``make netlist-latency`` checks the latency on a netlist (``NETLIST``, by default
 ``$(BUILD_DIR)/final.v``) against the specification's bound of 18 cycles (``LATENCY_LIMIT``).

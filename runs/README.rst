@@ -230,8 +230,20 @@ without taps. The records beside this file give the cause and the fix.
      - 0 (routing of r18)
      - 121,308
      - 59.62 %
+   * - r20
+     - 2769fdd, ``make signoff`` in a fresh clone, empty build folder
+     - 4
+     - routed, slew ECO, filled, GDS and views; whole sign-off run
+     - +17.4 (sign-off, extracted)
+     - 0
+     - +19.8 / +5.1 (sign-off)
+     - 0
+     - 0 after six passes
+     - 121,308
+     - 59.62 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17), ``grid_and_slew.rst`` (r18, r19).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r19.
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
+(r20).
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r20.

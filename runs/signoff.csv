@@ -9,8 +9,8 @@ pimc,exceptions,10
 pimc,hold_slack_ns,0.005109
 pimc,max_delays_ns,0.941
 pimc,period_ns,0.941
-pimc,power_mw,62.6255
-pimc,setup_slack_ns,0.017916
+pimc,power_mw,62.6251
+pimc,setup_slack_ns,0.017356
 pimc,synth_cells,106178
 pimc,timed_endpoints,78198
-pimc,wire_length_um,715758
+pimc,wire_length_um,715737

@@ -10,45 +10,43 @@ against both terms over a span of lags. The block is one flat ASAP7 macro, `pimc
 
 ![routed layout](runs/pimc_layout.png)
 
-The picture is the routed layout of run r18 over the 280.26 x 140.13 um outline, supply grid
-hidden, with the basis macros at the west end and the map macros at the east end. Run r19 kept
-its wiring and changed one cell's threshold flavour.
+The picture is the routed layout of run r20 over the 280.26 x 140.13 um outline, supply grid
+hidden, with the basis macros at the west end and the map macros at the east end.
 
 ## Targets and results
 
-The RTL is frozen at commit dd6e339 (`runs/rtl_freeze.rst`). Flow figures come from run r19:
-`make signoff` at commit b477d36 in the clone where run r18 had built every stage from an empty
-build folder at commit c57aec3. The stages up to routing had unchanged inputs and were kept by
-their digests; the slew ECO, the final database, GDS and views were made again, followed by the
-whole sign-off run and the own checks (`runs/grid_and_slew.rst`). The block is flat, so
-sign-off's own timing is the flat timing. The sign-off run ended `SIGNOFF PASS`.
+The RTL is frozen at commit dd6e339 (`runs/rtl_freeze.rst`). Flow figures come from run r20:
+`make signoff` in a fresh clone of commit 2769fdd with an empty build folder, which built every
+stage to GDS and views and then ran the whole sign-off and the own checks in 166 minutes
+(`runs/clean_checkout.rst`). The block is flat, so sign-off's own timing is the flat timing. The
+sign-off run ended `SIGNOFF PASS`, and all eight own checks passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, both modes, every corner | 0 | +17.9 ps | sign-off `slack`, r19 |
-| Hold slack at SS and FF | 0 | +5.1 ps | sign-off `slack`, r19 |
-| Accumulate loops at SS | closed, no exception | +466.6 ps fine, +428.2 ps coarse | `make metrics`, r19 |
+| Setup slack, both modes, every corner | 0 | +17.4 ps | sign-off `slack`, r20 |
+| Hold slack at SS and FF | 0 | +5.1 ps | sign-off `slack`, r20 |
+| Accumulate loops at SS | closed, no exception | +466.9 ps fine, +428.2 ps coarse | `make metrics`, r20 |
 | Latency, receive in to cancelled out | fixed, at most 18 cycles | 16 cycles on every output of every run | bench, RTL |
-| Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 11 runs | `make netlist-latency`, final netlist of r19 |
+| Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 11 runs | `make netlist-latency`, final netlist of r20 |
 | Throughput | one branch-sample per 8 cycles | 8.00 cycles per sample | bench `workload`, RTL |
 | Output bit-exact to the model | every bit | 0 mismatches in 11 runs | bench, RTL |
 | Coverage | 90% of lines and of branches | 98.58% and 97.04% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, r19 |
-| Static IR drop | 3% per rail | VDD 2.28%, VSS 1.17% (estimates) | sign-off `ir`, r19 |
-| Clock slew | sign-off's limit, 60 ps at TT | 53.2 ps | sign-off `clocks`, r19 |
-| Data slew | 0.25 ns | 0.2484 ns at SS | sign-off `electrical`, r19 |
-| Port buffers | a buffer at every switching input | every input but the clocks | sign-off `electrical`, r19 |
-| Routing, DRC, LVS | clean | clean (DRC on 87 of 435 windows) | sign-off `routing`, `drc`, `lvs`, r19 |
-| Power | reported | 62.63 mW at TT (estimate) | sign-off `power`, r19 |
-| Scan | eight chains, balanced | 2,374 and seven of 2,373 flops; every chain shifts | `make scan-shift`, r19 |
-| Control outputs after reset | never unknown | known in all 836 samples | `make four-state`, r19 |
-| SLVT share | at most 25% of cells | 2.83% | `make metrics`, r19 |
-| Utilization on the core | 54% at the start | 54% at floorplan, 59.62% routed | `make metrics`, r19 |
-| Clock insertion at SS | reported | `clk` 213.2 to 389.6 ps, `ring_clk` 147.0 to 160.2 ps | `make metrics`, r19 |
-| Cells | about 49,000 planned, 98,000 ceiling | 106,178 synthesized, 121,308 routed | sign-off `size`, `make metrics`, r19 |
-| Gate-level simulation | every run, synthesized and final netlist | 22 of 22 pass | sign-off `gatesim`, r19 |
-| Equivalence, final to synthesized netlist and to the RTL | proved | 6 of 6, 7 of 7 | sign-off `equiv`, `rtl`, r19 |
-| Antennas | clean | nothing to judge: the kit has no antenna rules | r19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, r20 |
+| Static IR drop | 3% per rail | VDD 2.28%, VSS 1.17% (estimates) | sign-off `ir`, r20 |
+| Clock slew | sign-off's limit, 60 ps at TT | 53.2 ps | sign-off `clocks`, r20 |
+| Data slew | 0.25 ns | 0.2446 ns at SS | sign-off `electrical`, r20 |
+| Port buffers | a buffer at every switching input | every input but the clocks | sign-off `electrical`, r20 |
+| Routing, DRC, LVS | clean | clean (DRC on 87 of 435 windows) | sign-off `routing`, `drc`, `lvs`, r20 |
+| Power | reported | 62.63 mW at TT (estimate) | sign-off `power`, r20 |
+| Scan | eight chains, balanced | 2,374 and seven of 2,373 flops; every chain shifts | `make scan-shift`, r20 |
+| Control outputs after reset | never unknown | known in all 836 samples | `make four-state`, r20 |
+| SLVT share | at most 25% of cells | 2.83% | `make metrics`, r20 |
+| Utilization on the core | 54% at the start | 54% at floorplan, 59.62% routed | `make metrics`, r20 |
+| Clock insertion at SS | reported | `clk` 214.0 to 390.4 ps, `ring_clk` 147.0 to 160.2 ps | `make metrics`, r20 |
+| Cells | about 49,000 planned, 98,000 ceiling | 106,178 synthesized, 121,308 routed | sign-off `size`, `make metrics`, r20 |
+| Gate-level simulation | every run, synthesized and final netlist | 22 of 22 pass | sign-off `gatesim`, r20 |
+| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 57,939 compare points on random runs | sign-off `equiv`, `rtl`, r20 |
+| Antennas | clean | nothing to judge: the kit has no antenna rules | r20 |
 
 Figures that rest on the SRAM's typical-only model (the SRAM paths, the power and the drop) are
 estimates. The drop also rests on the bump sites that `doc/integration.rst` lists. `CORR_LAGS`
@@ -72,22 +70,21 @@ Closed:
   the tree and at global route, detailed routing to zero violations in six passes, and the slew
   ECO on the routed database;
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
-- sign-off: `SIGNOFF PASS` on run r19, with every check passed or not applicable (lock in a
-  clone, which passes in the working checkout; nothing frozen; no antenna rules in the kit; no
-  rebuilt view, hardened block or fault case); `signoff/pending` is empty;
-- `make signoff` from a clean checkout: run r14 at b30c8ba, and run r18 at c57aec3, whose routed
-  database run r19 carried to the pass;
+- sign-off: `SIGNOFF PASS` on run r20, `make signoff` from a clean checkout of 2769fdd with an
+  empty build folder, with every check passed or not applicable (lock in a clone, which passes in
+  the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt view, hardened
+  block or fault case); `signoff/pending` is empty;
 - the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
   input: metrics, scan shift through all eight chains, the four-state simulation and the latency
-  on the netlist, all passing on the final netlist and layout of r19.
+  on the netlist, all passing on the final netlist and layout of r20.
 
 Open and weaknesses:
-- the passing layout of r19 was not built by one `make signoff` from an empty folder: its
-  routing comes from r18, built from empty at c57aec3, and the inputs of every stage up to
-  routing are unchanged at b477d36. A release run from a clean checkout of the final commit has
-  not been made;
-- the worst data slew is 1.6 ps under the limit and the worst hold slack 5.1 ps over zero, so
-  small changes to the flow can bring either back;
+- the worst data slew is 5.4 ps under the limit and the worst hold slack 5.1 ps over zero, so
+  small changes to the flow can bring either back. Routing at a fixed thread count did not repeat
+  exactly between r18 and r20 (first pass 27,842 and 27,838 markers), so these margins move a
+  little from run to run;
+- sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
+  runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO stage (`make eco`: `flow/eco.tcl`, then `flow/eco_route.tcl`), which re-routes the nets
   that a repair on the routed database changes, has never finished on this machine: its router
   ran out of memory at 14 threads (runs r15 and r16), and at 6 threads (r17) its first pass met
@@ -133,9 +130,10 @@ clone of commit b477d36 it passed in about 15 minutes. Other targets:
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make model` | the model's self-test, and the vectors regenerated and compared |
 
-Each stage is redone when the digest of its inputs changes. Routing repeats exactly only at the
-same thread count: runs r14 and r18 used `THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` and took
-about three hours each; in r18 detailed routing took 117 minutes with about 43 GB of the machine's
+Each stage is redone when the digest of its inputs changes. Routing changes with the thread
+count, and at a fixed count it repeated closely but not exactly (runs r18 and r20). Runs r14, r18
+and r20 used `THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` and took between 166 minutes (r20)
+and about three hours; detailed routing took 96 to 117 minutes with about 43 GB of the machine's
 memory in use. Build results go to `build/`, which is not part of the repository.
 
 ## Layout of the repository
