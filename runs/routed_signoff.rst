@@ -136,7 +136,19 @@ first pass, which should only route the 1,440 opened nets, stood at 70% with 2,3
     Completing 70% with 2358247 violations.
     elapsed time = 00:42:22, memory = 43677.59 (MB).
 
-The run was stopped there. The count says that the kept wiring no longer fits the repaired
-placement. The suspect is the legalisation in the repair session, which runs with the one-site
-padding of the main route on every cell, but this was not checked. The ECO stays open.
+The run was stopped there. Its log, read again after run r20, shows that the router's session
+did not route only the opened nets. It read a guide set for every net and assigned tracks to as
+many wires as the main route does::
+
+    r17 ECO   [INFO DRT-0157] Number of guides:     1167745
+    r17 ECO   [INFO DRT-0184] Done with 534804 vertical wires ... and 387395 horizontal wires
+    r20 route [INFO DRT-0157] Number of guides:     1167109
+    r20 route [INFO DRT-0184] Done with 534620 vertical wires ... and 387219 horizontal wires
+
+A router started in a fresh session from the repaired database thus routes every net again
+over its kept wires, and the markers are those overlaps. Legalisation is unlikely to be the
+cause, because the 1,440 opened nets already include every net of a moved cell. The fix that
+follows is not made: the repair and the router must share one session (which ran out of memory
+in r15 with the extracted parasitics loaded), or every wire is removed and only the guides kept,
+which costs a full detailed route (about 95 minutes in r20). The ECO stays open.
 
