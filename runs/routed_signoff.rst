@@ -145,10 +145,11 @@ many wires as the main route does::
     r20 route [INFO DRT-0157] Number of guides:     1167109
     r20 route [INFO DRT-0184] Done with 534620 vertical wires ... and 387219 horizontal wires
 
-A router started in a fresh session from the repaired database thus routes every net again
-over its kept wires, and the markers are those overlaps. Legalisation is unlikely to be the
-cause, because the 1,440 opened nets already include every net of a moved cell. The fix that
-follows is not made: the repair and the router must share one session (which ran out of memory
-in r15 with the extracted parasitics loaded), or every wire is removed and only the guides kept,
-which costs a full detailed route (about 95 minutes in r20). The ECO stays open.
+This suggests that a router started in a fresh session from the repaired database treats every
+net as unrouted and routes it again over its kept wires, so that the markers are those overlaps.
+That reading was not confirmed, since the router's marker report was never written. Legalisation
+is a less likely cause, because the 1,440 opened nets already include every net of a moved cell.
+No fix has been run. The two that follow are to repair and route in one session (which ran out
+of memory in r15 with the extracted parasitics loaded), or to remove every wire, keep the guides
+and pay for a full detailed route (about 95 minutes in r20). The ECO stays open.
 
