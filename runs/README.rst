@@ -241,9 +241,20 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after six passes
      - 121,308
      - 59.62 %
+   * - r21
+     - b334a61, one router pass in a session of its own on the routed database of r20
+     - 4
+     - first detailed-route pass of the ECO stage, nothing changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2,176 after one pass
+     - 121,308
+     - 59.62 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r20.

@@ -136,20 +136,20 @@ first pass, which should only route the 1,440 opened nets, stood at 70% with 2,3
     Completing 70% with 2358247 violations.
     elapsed time = 00:42:22, memory = 43677.59 (MB).
 
-The run was stopped there. Its log, read again after run r20, shows that the router's session
-did not route only the opened nets. It read a guide set for every net and assigned tracks to as
-many wires as the main route does::
+The run was stopped there. Its router assigned tracks to as many wires as the main route does
+(534,804 vertical and 387,395 horizontal, against 534,620 and 387,219 in r20), which first read
+as a router that routes every net again. Run r21 shows that it is not. It opened the unchanged
+routed database of r20 in a fresh session and ran the same first pass (``drt::step_dr 7 0 3 8 0
+8 0.95 3 true`` after ``detailed_route -single_step_dr``, 14 threads)::
 
-    r17 ECO   [INFO DRT-0157] Number of guides:     1167745
-    r17 ECO   [INFO DRT-0184] Done with 534804 vertical wires ... and 387395 horizontal wires
-    r20 route [INFO DRT-0157] Number of guides:     1167109
-    r20 route [INFO DRT-0184] Done with 534620 vertical wires ... and 387219 horizontal wires
+    [INFO DRT-0157] Number of guides:     1167109
+    [INFO DRT-0184] Done with 534620 vertical wires in 10 frboxes and 387219 horizontal wires ...
+    Completing 70% with 1437 violations.
+    probe: pass 0 on the routed database, violations 2176 elapsed 1901 s
 
-This suggests that a router started in a fresh session from the repaired database treats every
-net as unrouted and routes it again over its kept wires, so that the markers are those overlaps.
-That reading was not confirmed, since the router's marker report was never written. Legalisation
-is a less likely cause, because the 1,440 opened nets already include every net of a moved cell.
-No fix has been run. The two that follow are to repair and route in one session (which ran out
-of memory in r15 with the extracted parasitics loaded), or to remove every wire, keep the guides
-and pay for a full detailed route (about 95 minutes in r20). The ECO stays open.
+Track assignment covers every guide in any session, and a fresh router keeps the routed wires,
+with about two thousand markers of its own. The 2,358,247 markers of r17 at 70% therefore come
+from the repaired database. The likely cause is again the legalisation in the repair session,
+which can move cells and place new buffers under the kept wires of nets that the ECO does not
+open. That was not checked further, and no fix has been run. The ECO stays open.
 

@@ -88,10 +88,10 @@ Open and weaknesses:
 - the ECO stage (`make eco`: `flow/eco.tcl`, then `flow/eco_route.tcl`), which re-routes the nets
   that a repair on the routed database changes, has never finished on this machine: its router
   ran out of memory at 14 threads (runs r15 and r16), and at 6 threads (r17) its first pass met
-  2.4 million markers and was stopped. Its log shows that the router, started in a session of
-  its own, assigned tracks to as many wires as the main route does, which suggests that it routed
-  every net again over the kept wiring instead of only the opened nets (not confirmed;
-  `runs/routed_signoff.rst`). No fix has been run. The stage stands outside the chain to GDS;
+  2.4 million markers and was stopped. The same pass on the unchanged routed database of r20
+  ends with 2,176 markers (run r21), so the millions come from the repair, most likely from
+  legalisation moving cells under kept wires (not checked; `runs/routed_signoff.rst`). No fix
+  has been run. The stage stands outside the chain to GDS;
 - the block is about 2.5 times the planned 49,000 cells (121,308 routed), so the outline is larger
   than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
