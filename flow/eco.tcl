@@ -150,8 +150,24 @@ set hold_cells [get_lib_cells $hold_delay_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 set_dont_use $hold_cells
+
+# cells that keep their master are locked while new and resized cells are legalized, since a cell
+# moved under the kept wiring of a net that is not opened would short to it
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $held] cells held in place"
 
 # nets of every new, resized or moved cell lose their wires and are routed again
 set touched {}
