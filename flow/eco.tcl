@@ -9,10 +9,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-read_spef $build_dir/eco_routed.spef
+# the route stage's SPEF is read, because extraction in this session would drop the router's patches
+# from the database that is written for the ECO router
+read_spef $build_dir/route.spef
 report_timing_stage eco_routed
 
 # cells as routed

@@ -37,7 +37,7 @@ ECO_THREADS ?= 6
 export ECO_ROUTE_PASSES
 
 $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
-	$(call digest,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_THREADS=$(ECO_THREADS))
+	$(call digest,$< $(BUILD_DIR)/route.spef $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_THREADS=$(ECO_THREADS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
