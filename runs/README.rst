@@ -252,9 +252,31 @@ without taps. The records beside this file give the cause and the fix.
      - 2,176 after one pass
      - 121,308
      - 59.62 %
+   * - r22
+     - 991980d, ``make eco`` on the routed database of r20
+     - 4
+     - ECO repair (80 buffers), router stopped at 44.7 GB before routing
+     - +17.4 (extracted, before repair)
+     - 0
+     - +19.8 / +5.4 (before repair)
+     - not read
+     - not routed
+     - 121,388
+     - not read
+   * - r23
+     - a520e13, ``make eco`` on the routed database of r20
+     - 4
+     - ECO repair, two router passes, stopped on DRT-1231 in the third
+     - +17.4 (extracted, before repair)
+     - 0
+     - +19.8 / +5.4 (before repair)
+     - not read
+     - 553 after two passes
+     - 121,388
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r23), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r20.

@@ -153,3 +153,35 @@ from the repaired database. The likely cause is again the legalisation in the re
 which can move cells and place new buffers under the kept wires of nets that the ECO does not
 open. That was not checked further, and no fix has been run. The ECO stays open.
 
+ECO stage on the routed database of r20, runs r22 and r23
+---------------------------------------------------------
+
+Two changes were made to the stage after r21. The repair session now locks every cell that keeps
+its master while the new and resized cells are legalized (commit 991980d). Run r22 (``make eco``
+in the clone of r20, ``ECO_THREADS=14``) repaired as before and held all other cells in place::
+
+    [INFO RSZ-0038] Inserted 76 buffers in 37 nets.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    eco: 121309 cells held in place
+    eco: 120 nets to route again
+
+Its router session then grew to 44.7 GB while it built its guide query, before any routing, and
+was stopped to keep the machine up. The database that the repair session had written was 248 MB
+against 184 MB for ``route.odb``, because that session had extracted parasitics before writing
+it. The route stage already writes its database ahead of extraction, since extraction drops the
+router's patches. The repair session now reads the route stage's SPEF instead (commit a520e13).
+
+In run r23 the written database stayed at 184 MB and the guide query took 2.9 GB. The router
+took the markers down pass by pass and then stopped on a pin without access::
+
+    eco route: pass 0 violations 3072
+    eco route: pass 1 violations 553
+        Completing 70% with 257 violations.
+    [ERROR DRT-1231] Pin u_correlator.tree_rows\[20\]_reg/SE does not have access point
+
+Whether that pin's net was among the 120 opened nets was not checked. Sign-off's closing notes
+(``signoff help closing``, ASAP7) describe the same stop in ECO routing, on nets that were not
+touched, and its cure: the wires of those nets are removed as well and the router is run again.
+That was not run, so the ECO stage has still not finished. Its repair part and the first two
+router passes now work; the stage ran 61 minutes at 14 threads, with a router peak of 41.9 GB.
+

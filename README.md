@@ -86,12 +86,12 @@ Open and weaknesses:
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO stage (`make eco`: `flow/eco.tcl`, then `flow/eco_route.tcl`), which re-routes the nets
-  that a repair on the routed database changes, has never finished on this machine: its router
-  ran out of memory at 14 threads (runs r15 and r16), and at 6 threads (r17) its first pass met
-  2.4 million markers and was stopped. The same pass on the unchanged routed database of r20
-  ends with 2,176 markers (run r21), so the millions come from the repair, most likely from
-  legalisation moving cells under kept wires (not checked; `runs/routed_signoff.rst`). No fix
-  has been run. The stage stands outside the chain to GDS;
+  that a repair on the routed database changes, has never finished on this machine. In run r23 on
+  the routed database of r20, with unchanged cells locked and the route stage's SPEF read, the
+  repair added 80 buffers and the router took its markers from 3,072 to 553 in two passes, then
+  stopped on a pin without an access point (DRT-1231). Sign-off's closing notes (`signoff help
+  closing`, ASAP7) cure that by removing the wires of the affected nets as well and routing again,
+  which has not been run (`runs/routed_signoff.rst`). The stage stands outside the chain to GDS;
 - the block is about 2.5 times the planned 49,000 cells (121,308 routed), so the outline is larger
   than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
