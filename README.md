@@ -115,7 +115,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on a database broken on purpose. Through `.ci/run` with an empty home on a fresh
-clone of commit b477d36 it passed in about 15 minutes. Other targets:
+clone of commit e2ef02b it passed in 13.4 minutes. Other targets:
 
 | Target | Does |
 |---|---|
