@@ -14,6 +14,35 @@ set block [ord::get_db_block]
 read_spef $build_dir/route.spef
 report_timing_stage eco_routed
 
+# slew on the routed wires
+# a driver within 5% of the slew limit takes the SLVT cell of the same footprint, so its wires stay.
+# This comes before the incremental global route, whose callbacks crash on a master swap.
+set slew_limit 250.0
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+unset_case_analysis [get_ports test_mode]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_case_analysis 0 [get_ports test_mode]
+set_max_transition $slew_limit [current_design]
+set slow_pins [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report]
+if {[llength $slow_pins] / 2 != [regexp -all -line {\(VIOLATED\)$} $slew_report]} {
+  error "slew report not fully read:\n$slew_report"
+}
+set slow_drivers {}
+foreach {line pin} $slow_pins {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+  replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+  puts "eco: $name $master to ${stem}SL"
+}
+
 # cells as routed
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -101,45 +130,13 @@ foreach net [$block getNets] {
   puts "eco: [llength $far] sinks of [$net getName] behind clock_far_[$net getId]"
 }
 
-# slew and capacitance
-# a fresh session holds no global route, so the repairs below work on placement estimates, which were
-# within 8 ps of the extracted setup slack in r14
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-
-# a driver still over the slew limit on its routed wire is sized up, to the first equivalent of at least
-# 2.5 times its area in the same threshold flavour
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slow_drivers {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
-}
-foreach name [dict keys $slow_drivers] {
-  set cell [get_cells $name]
-  set master [get_lib_cells -of_objects $cell]
-  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} [get_name $master] -> stem flavour]} continue
-  set area [get_property $master area]
-  set candidates {}
-  foreach candidate [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$flavour] {
-    if {[regexp {xp|x1p} [get_name $candidate]] || ![sta::equiv_cells $master $candidate]} continue
-    lappend candidates [list [get_property $candidate area] $candidate]
-  }
-  set choice ""
-  foreach entry [lsort -real -index 0 $candidates] {
-    set choice [lindex $entry 1]
-    if {[lindex $entry 0] >= 2.5 * $area} break
-  }
-  if {$choice ne "" && [get_name $choice] ne [get_name $master]} {
-    replace_cell $cell $choice
-    puts "eco: $name [get_name $master] to [get_name $choice]"
-  }
-}
+# repairs on the routed wires
+# estimate_parasitics would replace the extracted parasitics with placement estimates, so it is not called.
+# A net that the repairs create has no wire until it is routed, which makes its path faster and errs
+# towards more hold delay.
 
 # setup at SS, then hold at SS and FF
+# hold at a top read 4 to 6 ps worse in flat timing than in the block alone, so the block keeps 10 ps
 unset_dont_use [get_lib_cells $dont_use_slvt]
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
@@ -147,8 +144,9 @@ cap_slvt
 set_dont_use $dont_use_slvt
 set hold_cells [get_lib_cells $hold_delay_cells]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 set_dont_use $hold_cells
+report_timing_stage eco_repaired
 
 # cells that keep their master are locked while new and resized cells are legalized, since a cell
 # moved under the kept wiring of a net that is not opened would short to it
@@ -191,7 +189,9 @@ puts "eco: [dict size $touched] nets to route again"
 set summary [open $build_dir/reports/eco_route.txt w]
 puts $summary "eco: [dict size $touched] nets routed again"
 close $summary
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+# the kept wires fill the grid that the opened nets are routed on, so some overflow is left to the
+# detailed router, which leaves the guides where it has to
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 # the router runs in a session of its own, since the extracted parasitics and the router together
 # outgrow the machine's 47 GB

@@ -6,6 +6,33 @@ if {[info exists ::env(THREADS)]} {
 set ::clock_tree_built 1
 open_stage eco_placed {ss ff}
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# pins that an earlier attempt found without an access point
+# the router stops with DRT-1231 when a repair pass rips up a kept net whose pin got no access point in
+# this session (a flop's scan enable in r23), so that net loses its wires too and is routed from its guide
+set reopen_file $build_dir/eco_reopen.txt
+if {[file exists $reopen_file]} {
+  set in [open $reopen_file]
+  set pins [split [string trim [read $in]] "\n"]
+  close $in
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco route: wires of [$net getName] removed for $pin"
+  }
+}
 
 # the router first routes the opened nets around the kept wires, then repairs only where a violation stands,
 # pass by pass up to ECO_ROUTE_PASSES, so that it also works on what the main route left

@@ -30,8 +30,7 @@ $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
-# the stage stands outside the chain to GDS until its router works on the repaired database: at 14 threads
-# it ran out of memory, and at 6 its first pass met millions of markers (runs r15 to r17)
+# the stage stands outside the chain to GDS until its router has finished on this machine
 ECO_ROUTE_PASSES ?= 16
 ECO_THREADS ?= 6
 export ECO_ROUTE_PASSES
@@ -39,9 +38,18 @@ export ECO_ROUTE_PASSES
 $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
 	$(call digest,$< $(BUILD_DIR)/route.spef $(LIBRARY) $(SDC) flow/eco.tcl flow/eco_route.tcl flow/report.tcl,ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_THREADS=$(ECO_THREADS))
 
+# an attempt that stops on DRT-1231 names its pin, and the next attempt opens that pin's net as well
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
-	THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOG)/eco_route.log flow/eco_route.tcl
+	rm -f $(BUILD_DIR)/eco_reopen.txt
+	for attempt in 1 2 3; do \
+	  THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOG)/eco_route_$$attempt.log \
+	    flow/eco_route.tcl && exit 0; \
+	  grep -q '^\[ERROR DRT-1231\]' $(LOG)/eco_route_$$attempt.log || exit 1; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(LOG)/eco_route_$$attempt.log >> $(BUILD_DIR)/eco_reopen.txt; \
+	done; \
+	exit 1
 
 $(BUILD_DIR)/final.digest: $(BUILD_DIR)/slew_eco.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/finish.tcl)
