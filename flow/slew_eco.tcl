@@ -4,9 +4,11 @@ if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 set ::clock_tree_built 1
-open_stage route {ss ff}
+# the routed database: the route stage's, or the ECO stage's when ROUTED is eco
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "route"}]
+open_stage $routed {ss ff}
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
+read_spef $build_dir/$routed.spef
 
 # slew on the routed wires
 # a driver still over the limit on its extracted wire takes the SLVT cell of the same function, which

@@ -23,8 +23,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 
 # drivers over the slew limit on their extracted wires take the SLVT cell of the same footprint, with
 # no wire changed
-$(BUILD_DIR)/slew_eco.digest: $(BUILD_DIR)/route.odb FORCE
-	$(call digest,$< $(BUILD_DIR)/route.spef $(LIBRARY) $(SDC) flow/slew_eco.tcl flow/report.tcl)
+# ROUTED=eco takes the chain to GDS through the ECO stage
+ROUTED ?= route
+export ROUTED
+
+$(BUILD_DIR)/slew_eco.digest: $(BUILD_DIR)/$(ROUTED).odb FORCE
+	$(call digest,$< $(BUILD_DIR)/$(ROUTED).spef $(LIBRARY) $(SDC) flow/slew_eco.tcl flow/report.tcl,ROUTED=$(ROUTED))
 
 $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
@@ -32,7 +36,7 @@ $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
 # the stage stands outside the chain to GDS until its router has finished on this machine
 ECO_ROUTE_PASSES ?= 16
-ECO_THREADS ?= 6
+ECO_THREADS ?= $(THREADS)
 export ECO_ROUTE_PASSES
 
 $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
