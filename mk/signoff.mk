@@ -11,7 +11,7 @@ metrics: $(BUILD_DIR)/final.odb views
 
 # must fail: an SLVT limit below zero
 metrics-fault: $(BUILD_DIR)/final.odb views
-	! METRICS_SLVT_LIMIT=-1 $(OPENROAD) -threads 8 -log $(LOG)/metrics_fault.log scripts/metrics.tcl
+	! METRICS_SLVT_LIMIT=-1 METRICS_REPORT=$(BUILD_DIR)/reports/metrics_fault.txt $(OPENROAD) -threads 8 -log $(LOG)/metrics_fault.log scripts/metrics.tcl
 	@echo "metrics rejected the negative SLVT limit"
 
 own-checks:

@@ -99,8 +99,10 @@ foreach name {fine_accumulate coarse_accumulate} {
   }
 }
 
-file mkdir $build_dir/reports
-set out [open $build_dir/reports/metrics.txt w]
+# the must-fail case writes a report of its own, so that it leaves the real one standing
+set report [expr {[info exists ::env(METRICS_REPORT)] ? $::env(METRICS_REPORT) : "$build_dir/reports/metrics.txt"}]
+file mkdir [file dirname $report]
+set out [open $report w]
 puts $out [join $lines \n]
 puts $out $skew_report
 foreach failure $failures {
@@ -108,7 +110,7 @@ foreach failure $failures {
 }
 puts $out [expr {[llength $failures] ? "METRICS FAIL" : "METRICS PASS"}]
 close $out
-puts [exec cat $build_dir/reports/metrics.txt]
+puts [exec cat $report]
 if {[llength $failures]} {
   exit 1
 }
