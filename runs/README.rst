@@ -274,9 +274,32 @@ without taps. The records beside this file give the cause and the fix.
      - 553 after two passes
      - 121,388
      - not read
+   * - r24
+     - 1823454, ``make eco`` on the routed database of r20
+     - 4
+     - ECO repair on the routed parasitics (3 SLVT swaps, 314 hold buffers), 628 nets routed again
+     - +16.7 (flow, extracted after the ECO)
+     - 0
+     - +20.3 / +7.6 (flow, extracted after the ECO)
+     - overflow left to the detailed router
+     - 0 after four passes
+     - 121,622
+     - not read
+   * - r25
+     - 74bb6c6, ``make signoff ROUTED=eco`` on the build folder of r20 and r24
+     - 4
+     - slew stage (no swap), filled, GDS and views from the ECO database; whole sign-off run
+     - +16.7 (sign-off, extracted)
+     - 0
+     - +20.3 / +8.0 (sign-off)
+     - as r24
+     - 0 (routing of r24)
+     - 121,622
+     - 59.71 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r23), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r25), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r20.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r25b, the
+sign-off run of r25 repeated on the same build folder.

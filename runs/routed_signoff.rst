@@ -185,3 +185,106 @@ touched, and its cure: the wires of those nets are removed as well and the route
 That was not run, so the ECO stage has still not finished. Its repair part and the first two
 router passes now work; the stage ran 61 minutes at 14 threads, with a router peak of 41.9 GB.
 
+
+ECO stage finished, run r24
+---------------------------
+
+Three changes were made to the stage after r23 (commits 1823454 and 74bb6c6).
+
+The repairs now work on the parasitics that the session reads from the route stage's SPEF. The
+stage used to call ``estimate_parasitics -placement`` first, which replaces the extracted
+parasitics with placement estimates, so the 76 buffers that r22 and r23 inserted answered slews
+that the routed wires did not have. Without that call, the hold repair sees the routed delays of
+every kept net, and a new net counts without wire until it is routed. The slew repair became a
+swap to the SLVT cell of the same footprint for every driver within 5% of the 250 ps limit, done
+before the incremental global route, since a trial size-up to another footprint after
+``global_route -start_incremental`` crashed in ``odb::dbInst::swapMaster``. Hold is repaired to
+10 ps, because hold inside a block read 4 to 6 ps worse at a top in flat timing than in the block
+alone (``signoff help closing``).
+
+The kept wires fill the global router's grid, so the incremental global route of the opened nets
+ended with overflow (``GRT-0116``) in a trial. The stage now passes ``-allow_congestion`` and
+leaves the overflow to the detailed router.
+
+An attempt that stops on ``DRT-1231`` now names its pin in the log, and make starts the router
+again from the repaired database with that pin's net opened as well, for up to three attempts.
+A trial read of the r23 pin found its net, ``scan_enable_097``, which was not among the opened
+nets.
+
+Run r24 was ``make eco THREADS=14 ECO_THREADS=14`` in the clone of r20 at 1823454. The repair
+session took three minutes::
+
+    eco: _139303_ NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_SL
+    eco: _139321_ NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_SL
+    eco: _139300_ NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_SL
+    [INFO RSZ-0046] Found 387 endpoints with hold violations.
+        final |       0 |       7 |            0 |    +0.1% |  10.002 |   0.000 | ...
+    eco: 121310 cells held in place
+    eco: 628 nets to route again
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The repair added 314 cells (121,308 to 121,622 standard cells in the metrics of r25). The
+resizer's closing line reports seven hold buffers, which does not match its own table, so the
+count is taken from the metrics. The router did not meet ``DRT-1231``
+and finished in its first attempt, 66 minutes at 14 threads with a peak of 42.5 GB::
+
+    eco route: pass 0 violations 2651
+    eco route: pass 1 violations 370
+    eco route: pass 2 violations 15
+    eco route: pass 3 violations 0
+
+Whether the changed repair or chance kept the router from the r23 stop is not known, so the
+retry is kept. Hold at FF after the repair read 10.0 ps on the route stage's SPEF and 7.6 ps on
+the SPEF extracted after the ECO route, in the flow's own timing. The 2.4 ps were not traced; the
+worst FF path after the ECO (``regressor_line[78]`` to ``regressor_line[110]``, a flop, an
+inverter and a flop) has no new cell on it.
+
+Sign-off through the ECO stage, run r25
+---------------------------------------
+
+``ROUTED=eco`` makes the slew stage, and so the filled database, GDS, views and sign-off, start
+from the ECO stage's database and SPEF instead of the route stage's. Run r25 was ``make signoff
+THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ROUTED=eco ECO_THREADS=14`` in the clone of r20 at
+74bb6c6, which rebuilt nothing before the slew stage. The slew stage swapped no driver. The whole
+sign-off run ended ``SIGNOFF PASS pimc: 27 passed``, with the same checks not applicable as in
+r20, and the eight own checks passed, in 41 minutes. Its ``signoff.csv`` was lost from the clone
+before it was copied, so the sign-off run and own checks were repeated on the same build folder
+at 9912694 (r25b), which wrote the committed file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20 (route stage)
+     - r25 (through the ECO stage)
+   * - Setup at SS (sign-off)
+     - +17.4 ps
+     - +16.7 ps
+   * - Hold at SS / FF (sign-off)
+     - +19.8 / +5.1 ps
+     - +20.3 / +8.0 ps
+   * - Worst data slew at SS
+     - 0.2446 ns
+     - 0.2331 ns
+   * - Clock slew at TT
+     - 53.2 ps
+     - 53.2 ps
+   * - Static drop VDD / VSS (estimates)
+     - 2.28 / 1.17 %
+     - 2.28 / 1.17 %
+   * - Power at TT (estimate)
+     - 62.63 mW
+     - 62.63 mW
+   * - Standard cells
+     - 121,308
+     - 121,622
+   * - Utilization on the core
+     - 59.62 %
+     - 59.71 %
+   * - Signal nets, all routed, no shorts
+     - 121,817
+     - 122,131
+
+The worst FF hold path of r25 is the one named above, 8.0 ps in sign-off. The chain through the
+ECO stage has not been run from a clean checkout, so ``make signoff`` keeps ``ROUTED=route`` as
+its default.
