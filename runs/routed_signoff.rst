@@ -234,10 +234,24 @@ and finished in its first attempt, 66 minutes at 14 threads with a peak of 42.5 
     eco route: pass 3 violations 0
 
 Whether the changed repair or chance kept the router from the r23 stop is not known, so the
-retry is kept. Hold at FF after the repair read 10.0 ps on the route stage's SPEF and 7.6 ps on
-the SPEF extracted after the ECO route, in the flow's own timing. The 2.4 ps were not traced; the
-worst FF path after the ECO (``regressor_line[78]`` to ``regressor_line[110]``, a flop, an
-inverter and a flop) has no new cell on it.
+retry is kept.
+
+Hold at FF read 10.0 ps in the repair session after the repair and 7.6 ps on the SPEF extracted
+after the ECO route. The difference comes from the repair session, not from the ECO route. A fresh
+session that read the repaired database with the route stage's SPEF (SS and FF loaded) read the
+same 7.6 ps, on ``regressor_line[78]`` to ``regressor_line[110]``, a flop, an inverter and a flop
+with no new cell on them, and on the route stage's database that path reads 7.6 ps too. The
+resizer therefore judges some paths on other parasitics than the SPEF that timing reads. A trial
+of the repair session that read the SPEF again after the repair and repeated it found 56 FF
+endpoints under 10 ps, which the resizer then took to be at 10.002 ps and left alone::
+
+    eco: hold repair round 1, FF hold on the SPEF read again 7.6 ps
+    [INFO RSZ-0046] Found 56 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.0% |  10.002 |   0.000 | ...
+
+That trial was not kept. Sessions with FF alone read the r24 database 6.3 ps at FF on input
+ports (``basis_data`` through a hold cell and the input buffer), against 7.6 ps with SS and FF
+loaded; sign-off, which times the ports with its own drivers and budgets, reads 8.0 ps.
 
 Sign-off through the ECO stage, run r25
 ---------------------------------------

@@ -97,9 +97,11 @@ Open and weaknesses:
   it on r20's routed database, and routing at a fixed thread count did not repeat exactly between
   r18 and r20 (first pass 27,842 and 27,838 markers), so a clean run may route differently. On
   the default chain the worst data slew is 5.4 ps under the limit and the worst hold slack 5.1 ps
-  over zero (r20); through the ECO stage they are 16.9 ps and 8.0 ps (r25). In the ECO stage,
-  hold at FF read 10.0 ps on the route stage's SPEF after the repair and 7.6 ps in the flow's
-  timing after the ECO route, on a path with no new cell; the difference was not traced;
+  over zero (r20); through the ECO stage they are 16.9 ps and 8.0 ps (r25). The ECO stage
+  repairs hold to 10 ps in the resizer's view, but a fresh reading of the repaired database with
+  the same SPEF gives 7.6 ps, because the resizer judges some paths on other parasitics than the
+  SPEF that timing reads; repeating the repair after reading the SPEF again inserted nothing
+  (`runs/routed_signoff.rst`);
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO router's retry after `DRT-1231` (a pin without an access point, which stopped r23)
@@ -128,7 +130,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on a database broken on purpose. Through `.ci/run` with an empty home on a fresh
-clone of commit e2ef02b it passed in 13.4 minutes. Other targets:
+clone of commit 4524b1e it passed in 16.9 minutes, beside timing sessions on the same machine. Other targets:
 
 | Target | Does |
 |---|---|
