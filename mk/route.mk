@@ -34,7 +34,8 @@ $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
-# the stage stands outside the chain to GDS until its router has finished on this machine
+# the chain to GDS goes through this stage only with ROUTED=eco, until that chain has run from a clean
+# checkout
 ECO_ROUTE_PASSES ?= 16
 ECO_THREADS ?= $(THREADS)
 export ECO_ROUTE_PASSES
