@@ -296,10 +296,21 @@ without taps. The records beside this file give the cause and the fix.
      - 0 (routing of r24)
      - 121,622
      - 59.71 %
+   * - r26
+     - 26a1573, ``flow/eco_route.tcl`` alone on r24's repaired database with one pin's net opened
+     - 4
+     - ECO route with ``scan_enable_097`` opened as well, stopped on its closing summary
+     - +17.0 (flow, extracted after the ECO)
+     - 0
+     - +20.3 / +7.6 (flow, extracted after the ECO)
+     - as r24
+     - 0 after four passes
+     - 121,622
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
-timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r25), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
+timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r26), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r25b, the
 sign-off run of r25 repeated on the same build folder.

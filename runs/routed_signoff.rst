@@ -302,3 +302,24 @@ at 9912694 (r25b), which wrote the committed file.
 The worst FF hold path of r25 is the one named above, 8.0 ps in sign-off. The chain through the
 ECO stage has not been run from a clean checkout, so ``make signoff`` keeps ``ROUTED=route`` as
 its default.
+
+The router's retry on r24's database, run r26
+---------------------------------------------
+
+Run r26 tried the path that a ``DRT-1231`` stop takes. ``flow/eco_route.tcl`` at 26a1573 ran
+alone at 14 threads in a scratch build folder on a copy of r24's repaired database, with
+``eco_reopen.txt`` holding the pin of r23. The script removed the wires of that pin's net, a
+scan-enable net that the repair had not opened, and the router took it with the 628 opened nets
+to zero violations in four passes, in 67 minutes with a peak of 42.6 GB::
+
+    eco route: wires of scan_enable_097 removed for u_correlator.tree_rows\[20\]_reg/SE
+    eco route: pass 0 violations 2656
+    eco route: pass 1 violations 375
+    eco route: pass 2 violations 12
+    eco route: pass 3 violations 0
+
+The flow's timing after extraction read setup +17.0 ps at SS and hold +20.3 / +7.6 ps at SS and
+FF. The session then stopped on its last line, which prints the repair session's summary that
+the scratch folder did not hold, so the run counts as routed but not as a stage that finished.
+The make rule's loop around the router, which writes that file of pins from a log, was only run
+on the log of r23. Sign-off was not run on r26.

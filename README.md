@@ -85,9 +85,8 @@ Closed:
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
 - sign-off: `SIGNOFF PASS` on run r20, `make signoff` from a clean checkout of 2769fdd with an
   empty build folder, and on run r25 through the ECO stage, with every check passed or not
-  applicable (lock in a clone, which passes in
-  the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt view, hardened
-  block or fault case); `signoff/pending` is empty;
+  applicable (lock in a clone, which passes in the working checkout; nothing frozen; no antenna
+  rules in the kit; no rebuilt view, hardened block or fault case); `signoff/pending` is empty;
 - the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
   input: metrics, scan shift through all eight chains, the four-state simulation and the latency
   on the netlist, all passing on the final netlists and layouts of r20 and r25.
@@ -105,10 +104,11 @@ Open and weaknesses:
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO router's retry after `DRT-1231` (a pin without an access point, which stopped r23)
-  opens the named pin's net and routes again; r24 did not meet that stop, so the retry has only
-  been tried as far as reading the pin of r23 and finding its net;
-- the block is about 2.5 times the planned 49,000 cells (121,622 routed in r25), so the outline is larger
-  than the planned 200 x 100 um;
+  opens the named pin's net and routes again. r24 did not meet that stop. Run r26 routed r24's
+  repaired database with r23's pin given, and its net was routed with the others to zero
+  violations, but the make rule's loop that finds the pin in a log has only been run on r23's log;
+- the block is about 2.5 times the planned 49,000 cells (121,622 routed in r25), so the outline
+  is larger than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
   half-adder arcs differ from the SS and TT files, so OpenSTA cannot pair those arcs across
   corners in the flow's multi-corner sessions (STA-1111); sign-off times one corner at a time;
