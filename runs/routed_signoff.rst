@@ -225,8 +225,8 @@ session took three minutes::
 
 The repair added 314 cells (121,308 to 121,622 standard cells in the metrics of r25). The
 resizer's closing line reports seven hold buffers, which does not match its own table, so the
-count is taken from the metrics. The router did not meet ``DRT-1231``
-and finished in its first attempt, 66 minutes at 14 threads with a peak of 42.5 GB::
+count is taken from the metrics. The router did not meet ``DRT-1231`` and finished in its first
+attempt, 66 minutes at 14 threads with a peak of 42.5 GB::
 
     eco route: pass 0 violations 2651
     eco route: pass 1 violations 370
