@@ -269,8 +269,8 @@ Netlists
 Sign-off's gate-level check runs every bench run on ``files.synth`` and on the final netlist, from
 three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
 gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
-In the whole sign-off runs r20 and r25 (the second through the ECO stage) both netlists pass
-(22 of 22 items), and ``make netlist-latency`` gives 16 cycles in all 11 runs on each final
+In the whole sign-off runs r20, r25 and r27 (the last two through the ECO stage) both netlists
+pass (22 of 22 items), and ``make netlist-latency`` gives 16 cycles in all 11 runs on each final
 netlist.
 
 Sign-off's ``equiv`` check proves the final netlist equal to the synthesized one, register by

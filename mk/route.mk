@@ -23,8 +23,9 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
 
 # drivers over the slew limit on their extracted wires take the SLVT cell of the same footprint, with
 # no wire changed
-# ROUTED=eco takes the chain to GDS through the ECO stage
-ROUTED ?= route
+# the chain to GDS goes through the ECO stage (ROUTED=eco); ROUTED=route starts from the route stage's
+# database and SPEF and leaves the ECO stage out
+ROUTED ?= eco
 export ROUTED
 
 $(BUILD_DIR)/slew_eco.digest: $(BUILD_DIR)/$(ROUTED).odb FORCE
@@ -34,8 +35,6 @@ $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
 	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
-# the chain to GDS goes through this stage only with ROUTED=eco, until that chain has run from a clean
-# checkout
 ECO_ROUTE_PASSES ?= 16
 ECO_THREADS ?= $(THREADS)
 export ECO_ROUTE_PASSES

@@ -307,10 +307,20 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after four passes
      - 121,622
      - not read
+   * - r27
+     - 918514a, ``make signoff ROUTED=eco`` in a fresh clone, empty build folder
+     - 4
+     - every stage to GDS through the ECO stage (658 nets routed again); whole sign-off run
+     - +16.3 (sign-off, extracted)
+     - 0
+     - +20.2 / +8.0 (sign-off)
+     - 0
+     - 0 after six passes, 0 after four ECO passes
+     - 121,637
+     - 59.71 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
 timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r26), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
-(r20).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r25b, the
-sign-off run of r25 repeated on the same build folder.
+(r20), ``clean_eco.rst`` (r27).
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r27.

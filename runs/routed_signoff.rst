@@ -300,8 +300,9 @@ at 9912694 (r25b), which wrote the committed file.
      - 122,131
 
 The worst FF hold path of r25 is the one named above, 8.0 ps in sign-off. The chain through the
-ECO stage has not been run from a clean checkout, so ``make signoff`` keeps ``ROUTED=route`` as
-its default.
+ECO stage had not been run from a clean checkout, so ``make signoff`` kept ``ROUTED=route`` as
+its default. Run r27 then ran that chain from a clean checkout to ``SIGNOFF PASS``
+(``clean_eco.rst``), and ``ROUTED=eco`` became the default.
 
 The router's retry on r24's database, run r26
 ---------------------------------------------

@@ -10,31 +10,32 @@ against both terms over a span of lags. The block is one flat ASAP7 macro, `pimc
 
 ![routed layout](runs/pimc_layout.png)
 
-The picture is the routed layout of run r25 over the 280.26 x 140.13 um outline, supply grid
+The picture is the routed layout of run r27 over the 280.26 x 140.13 um outline, supply grid
 hidden, with the basis macros at the west end and the map macros at the east end.
 
 ## Targets and results
 
 The RTL is frozen at commit dd6e339 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own
-timing is the flat timing. Flow figures come from two runs, and both ended `SIGNOFF PASS` with all
-eight own checks passing:
+timing is the flat timing. Flow figures come from two runs of `make signoff` in a fresh clone with
+an empty build folder, and both ended `SIGNOFF PASS` with all eight own checks passing:
 
-- r20: `make signoff` in a fresh clone of commit 2769fdd with an empty build folder, which built
-  every stage to GDS and views and then ran the whole sign-off and the own checks in 166 minutes
-  (`runs/clean_checkout.rst`). The scripts of the stages that it ran are unchanged at the current
-  commit, apart from the slew stage's choice of input and the file of the metrics must-fail case;
-- r25: `make signoff ROUTED=eco` at commit 74bb6c6 on the build folder of r20, which takes
-  r20's routed database through the ECO stage (run r24, 69 minutes: hold repaired to 10 ps on
-  the routed parasitics, 314 cells added, 628 nets routed again) and then builds the filled
-  database, GDS and views and runs the whole sign-off again (`runs/routed_signoff.rst`). This is
-  the better database, but the chain through the ECO stage has not been run from a clean
-  checkout, so `make signoff` keeps the chain of r20 as its default.
+- r27: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ROUTED=eco ECO_THREADS=14` on
+  commit 918514a, which built every stage to GDS and views through the ECO stage (hold repaired
+  to 10 ps on the routed parasitics, 658 nets routed again to zero violations in four passes)
+  and then ran the whole sign-off and the own checks, in 271 minutes (`runs/clean_eco.rst`).
+  This is the default chain since: the next commit made `ROUTED=eco` the default and changed
+  nothing else that a stage reads;
+- r20: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` on commit 2769fdd, before the
+  ECO stage was written, in 166 minutes (`runs/clean_checkout.rst`); `ROUTED=route` gives that
+  chain now, with the same stage scripts apart from the slew stage's choice of input and the
+  file of the metrics must-fail case. Run r25 took r20's routed database through the ECO stage
+  with slacks within 0.4 ps of r27's (`runs/routed_signoff.rst`).
 
-| Target | Limit | r20 | r25 | Source |
+| Target | Limit | r27 (default chain) | r20 (without the ECO stage) | Source |
 |---|---|---|---|---|
-| Setup slack, both modes, every corner | 0 | +17.4 ps | +16.7 ps | sign-off `slack` |
-| Hold slack at SS and FF | 0 | +5.1 ps | +8.0 ps | sign-off `slack` |
-| Accumulate loops at SS | closed, no exception | +466.9 ps fine, +428.2 ps coarse | +466.8 ps, +428.0 ps | `make metrics` |
+| Setup slack, both modes, every corner | 0 | +16.3 ps | +17.4 ps | sign-off `slack` |
+| Hold slack at SS and FF | 0 | +20.2 ps and +8.0 ps | +19.8 ps and +5.1 ps | sign-off `slack` |
+| Accumulate loops at SS | closed, no exception | +466.5 ps fine, +428.2 ps coarse | +466.9 ps, +428.2 ps | `make metrics` |
 | Latency, receive in to cancelled out | fixed, at most 18 cycles | 16 cycles on every output of every run | the same | bench, RTL |
 | Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 11 runs | 16 cycles in all 11 runs | `make netlist-latency`, final netlist |
 | Throughput | one branch-sample per 8 cycles | 8.00 cycles per sample | the same | bench `workload`, RTL |
@@ -43,22 +44,21 @@ eight own checks passing:
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | sign-off `mutants` |
 | Static IR drop | 3% per rail | VDD 2.28%, VSS 1.17% (estimates) | the same | sign-off `ir` |
 | Clock slew | sign-off's limit, 60 ps at TT | 53.2 ps | 53.2 ps | sign-off `clocks` |
-| Data slew | 0.25 ns | 0.2446 ns at SS | 0.2331 ns at SS | sign-off `electrical` |
+| Data slew | 0.25 ns | 0.233 ns at SS | 0.2446 ns at SS | sign-off `electrical` |
 | Port buffers | a buffer at every switching input | every input but the clocks | the same | sign-off `electrical` |
-| Routing, DRC, LVS | clean | clean (DRC on 87 of 435 windows) | the same | sign-off `routing`, `drc`, `lvs` |
+| Routing, DRC, LVS | clean | clean (DRC on 87 windows) | the same | sign-off `routing`, `drc`, `lvs` |
 | Power | reported | 62.63 mW at TT (estimate) | 62.63 mW (estimate) | sign-off `power` |
 | Scan | eight chains, balanced | 2,374 and seven of 2,373 flops; every chain shifts | the same | `make scan-shift` |
 | Control outputs after reset | never unknown | known in all 836 samples | the same | `make four-state` |
-| SLVT share | at most 25% of cells | 2.83% | 2.83% | `make metrics` |
-| Utilization on the core | 54% at the start | 54% at floorplan, 59.62% routed | 59.71% routed | `make metrics` |
-| Clock insertion at SS | reported | `clk` 214.0 to 390.4 ps, `ring_clk` 147.0 to 160.2 ps | `clk` 213.4 to 389.6 ps, `ring_clk` 147.1 to 160.4 ps | `make metrics` |
-| Cells | about 49,000 planned, 98,000 ceiling | 106,178 synthesized, 121,308 routed | 106,178 synthesized, 121,622 routed | sign-off `size`, `make metrics` |
+| SLVT share | at most 25% of cells | 2.82% | 2.83% | `make metrics` |
+| Utilization on the core | 54% at the start | 54% at floorplan, 59.71% routed | 59.62% routed | `make metrics` |
+| Clock insertion at SS | reported | `clk` 213.4 to 389.6 ps, `ring_clk` 147.1 to 160.3 ps | `clk` 214.0 to 390.4 ps, `ring_clk` 147.0 to 160.2 ps | `make metrics` |
+| Cells | about 49,000 planned, 98,000 ceiling | 106,184 synthesized (sign-off `size` 1.0618e5), 121,637 routed | 106,178 synthesized, 121,308 routed | sign-off `size`, `make metrics` |
 | Gate-level simulation | every run, synthesized and final netlist | 22 of 22 pass | 22 of 22 pass | sign-off `gatesim` |
 | Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 57,939 compare points on random runs | the same | sign-off `equiv`, `rtl` |
 | Antennas | clean | nothing to judge: the kit has no antenna rules | the same | sign-off `antenna` |
 
-`runs/signoff.csv` holds the figures of r25's sign-off, written by a repeat of its sign-off run
-on the same build folder (r25b, identical figures).
+`runs/signoff.csv` holds the figures of r27's sign-off, written by its `--record`.
 
 Figures that rest on the SRAM's typical-only model (the SRAM paths, the power and the drop) are
 estimates. The drop also rests on the bump sites that `doc/integration.rst` lists. `CORR_LAGS`
@@ -81,33 +81,35 @@ Closed:
   around the SRAMs, far clock sinks behind their own buffer, slew, setup and hold repair after
   the tree and at global route, detailed routing to zero violations in six passes, the slew
   ECO on the routed database, and the ECO stage, which repairs hold and slew on the routed
-  parasitics and routes the changed nets again (zero violations after four passes in r24);
+  parasitics and routes the changed nets again (zero violations after four passes in r24 and
+  r27), part of the default chain;
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
-- sign-off: `SIGNOFF PASS` on run r20, `make signoff` from a clean checkout of 2769fdd with an
-  empty build folder, and on run r25 through the ECO stage, with every check passed or not
-  applicable (lock in a clone, which passes in the working checkout; nothing frozen; no antenna
-  rules in the kit; no rebuilt view, hardened block or fault case); `signoff/pending` is empty;
+- sign-off: `SIGNOFF PASS` on run r27, `make signoff` through the ECO stage from a clean
+  checkout of 918514a with an empty build folder, as on run r20 (without the ECO stage, clean
+  checkout of 2769fdd) and run r25, with every check passed or not applicable (lock in a clone,
+  which passes in the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt
+  view, hardened block or fault case); `signoff/pending` is empty;
 - the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
   input: metrics, scan shift through all eight chains, the four-state simulation and the latency
-  on the netlist, all passing on the final netlists and layouts of r20 and r25.
+  on the netlist, all passing on the final netlists and layouts of r20, r25 and r27.
 
 Open and weaknesses:
-- the chain through the ECO stage (`ROUTED=eco`) has not been run from a clean checkout. r25 ran
-  it on r20's routed database, and routing at a fixed thread count did not repeat exactly between
-  r18 and r20 (first pass 27,842 and 27,838 markers), so a clean run may route differently. On
-  the default chain the worst data slew is 5.4 ps under the limit and the worst hold slack 5.1 ps
-  over zero (r20); through the ECO stage they are 16.9 ps and 8.0 ps (r25). The ECO stage
-  repairs hold to 10 ps in the resizer's view, but a fresh reading of the repaired database with
-  the same SPEF gives 7.6 ps, because the resizer judges some paths on other parasitics than the
-  SPEF that timing reads; repeating the repair after reading the SPEF again inserted nothing
-  (`runs/routed_signoff.rst`);
+- margins are thin: the worst hold slack is 8.0 ps at FF and the worst data slew 17 ps under the
+  limit (r27). The ECO stage repairs hold to 10 ps in the resizer's view, but a fresh reading of
+  the repaired database with the same SPEF gives 7.6 ps, because the resizer judges some paths
+  on other parasitics than the SPEF that timing reads; repeating the repair after reading the
+  SPEF again inserted nothing (`runs/routed_signoff.rst`);
+- routing at a fixed thread count does not repeat exactly (first pass 27,842, 27,838 and 27,836
+  markers in r18, r20 and r27), so each clean run routes a little differently; r20 and r27 both
+  reached zero violations in six passes;
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO router's retry after `DRT-1231` (a pin without an access point, which stopped r23)
   opens the named pin's net and routes again. r24 did not meet that stop. Run r26 routed r24's
   repaired database with r23's pin given, and its net was routed with the others to zero
-  violations, but the make rule's loop that finds the pin in a log has only been run on r23's log;
-- the block is about 2.5 times the planned 49,000 cells (121,622 routed in r25), so the outline
+  violations, but the make rule's loop that finds the pin in a log has only been run on r23's log
+  (r27 did not meet that stop either);
+- the block is about 2.5 times the planned 49,000 cells (121,637 routed in r27), so the outline
   is larger than the planned 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
   half-adder arcs differ from the SS and TT files, so OpenSTA cannot pair those arcs across
@@ -138,9 +140,9 @@ clone of commit eba24da it passed in 15.2 minutes. Other targets:
 | `make cts` | clock trees, the SRAM clock branch, setup and hold repair |
 | `make route` | global routing, setup and hold repair, detailed routing pass by pass (`ROUTE_ITERATIONS` caps the passes, `ROUTE_SECONDS` sets an optional time budget) |
 | `make slew-eco` | drivers over the slew limit on their extracted routed wires take the SLVT cell of the same footprint; no wire changes (part of the chain to GDS) |
-| `make eco` | repair on the routed parasitics (input buffers, far clock sinks, SLVT swaps within 5% of the slew limit, setup, hold to 10 ps), then the changed nets routed again in a session of their own (`ECO_ROUTE_PASSES`, `ECO_THREADS`); part of the chain to GDS with `ROUTED=eco` |
+| `make eco` | repair on the routed parasitics (input buffers, far clock sinks, SLVT swaps within 5% of the slew limit, setup, hold to 10 ps), then the changed nets routed again in a session of their own (`ECO_ROUTE_PASSES`, `ECO_THREADS`); part of the chain to GDS unless `ROUTED=route` |
 | `make final gds views` | filled rows, final database, DEF, netlist and SDC; GDS; LEF, Liberty at SS, TT and FF, SPEF, pin order |
-| `make signoff` | every stage to GDS and views, then the whole sign-off run with `--record` and the own checks side by side; `ROUTED=eco` takes the chain through the ECO stage |
+| `make signoff` | every stage to GDS and views, through the ECO stage, then the whole sign-off run with `--record` and the own checks side by side; `ROUTED=route` leaves the ECO stage out |
 | `make picture` | the layout picture of the final database |
 | `make own-checks` | scan shift, four-state simulation, netlist latency and the metrics script, each with its must-fail case |
 | `make early` | `signoff run --early` on the placed database |
@@ -148,12 +150,13 @@ clone of commit eba24da it passed in 15.2 minutes. Other targets:
 | `make model` | the model's self-test, and the vectors regenerated and compared |
 
 Each stage is redone when the digest of its inputs changes. Routing changes with the thread
-count, and at a fixed count it repeated closely but not exactly (runs r18 and r20). Runs r14, r18
-and r20 used `THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` and took between 166 minutes (r20)
-and about three hours; detailed routing took 96 to 117 minutes with about 43 GB of the machine's
-memory in use. The ECO stage adds about 70 minutes at 14 threads (r24: 3 minutes of repair and
-66 of routing, with a peak of 42.5 GB), and the sign-off run and own checks after it took 41
-minutes in r25. Build results go to `build/`, which is not part of the repository.
+count, and at a fixed count it repeated closely but not exactly (runs r18, r20 and r27). The
+release command is `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ECO_THREADS=14`;
+from an empty build folder it took 271 minutes in r27: 20 minutes to the clock trees, 122 in
+global and detailed routing, 76 in the ECO stage, 6 to the views and 46 in the sign-off run
+with the own checks beside it. Detailed routing and the ECO router each hold 42 to 44 GB of the
+machine's memory at 14 threads. Build results go to `build/`, which is not part of the
+repository.
 
 ## Layout of the repository
 
