@@ -132,7 +132,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on a database broken on purpose. Through `.ci/run` with an empty home on a fresh
-clone of commit eba24da it passed in 15.2 minutes. Other targets:
+clone of commit 1f3c648 it passed in 17.1 minutes. Other targets:
 
 | Target | Does |
 |---|---|
