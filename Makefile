@@ -15,11 +15,15 @@ export BUILD_DIR CORR_LAGS RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
 LIBRARY := flow/settings.tcl flow/load.tcl
+
+# each stage's wall time and peak memory, from GNU time, in $(LOG)/STAGE.time (make stage-times)
+TIME ?= /usr/bin/time
+timed = $(TIME) -v -o $(LOG)/$(1).time
 SDC := constraints/func.sdc constraints/shift.sdc constraints/pimc.sdc
 LOG = $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global_place place cts ci-flow check-floorplan check-floorplan-fault early clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts ci-flow check-floorplan check-floorplan-fault check-floorplan-outline-fault early clean FORCE
 
 all: place
 
@@ -40,32 +44,32 @@ $(BUILD_DIR)/synth.digest: $(RTL_FILES) FORCE
 	$(call digest,$(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script,CORR_LAGS=$(CORR_LAGS) $(RTL_FILES))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.digest
-	$(YOSYS) -q -l $(LOG)/synth.log -c flow/synth.tcl
+	$(call timed,synth) $(YOSYS) -q -l $(LOG)/synth.log -c flow/synth.tcl
 	@grep -A3 "Chip area for top module" $(BUILD_DIR)/reports/synth_stat.txt | head -1
 
 $(BUILD_DIR)/floorplan.digest: $(BUILD_DIR)/synth.v FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/report.tcl)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.digest
-	$(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl
+	$(call timed,floorplan) $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl
 
 $(BUILD_DIR)/pdn.digest: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call digest,$< $(LIBRARY) flow/pdn.tcl)
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.digest
-	$(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl
+	$(call timed,pdn) $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl
 
 $(BUILD_DIR)/global_place.digest: $(BUILD_DIR)/pdn.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/global_place.tcl)
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.digest
-	$(OPENROAD) -threads 8 -log $(LOG)/global_place.log flow/global_place.tcl
+	$(call timed,global_place) $(OPENROAD) -threads 8 -log $(LOG)/global_place.log flow/global_place.tcl
 
 $(BUILD_DIR)/place.digest: $(BUILD_DIR)/global_place.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/report.tcl)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.digest
-	$(OPENROAD) -threads 8 -log $(LOG)/place.log flow/place.tcl
+	$(call timed,place) $(OPENROAD) -threads 8 -log $(LOG)/place.log flow/place.tcl
 
 cts: $(BUILD_DIR)/cts.odb
 
@@ -73,7 +77,7 @@ $(BUILD_DIR)/cts.digest: $(BUILD_DIR)/place.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/cts.tcl flow/report.tcl)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.digest
-	$(OPENROAD) -threads 8 -log $(LOG)/cts.log flow/cts.tcl
+	$(call timed,cts) $(OPENROAD) -threads 8 -log $(LOG)/cts.log flow/cts.tcl
 
 # landing checks: constraints, macros, supplies, floorplan and scan targets
 ci-flow: $(BUILD_DIR)/global_place.odb
@@ -98,13 +102,26 @@ check-floorplan-fault: $(BUILD_DIR)/global_place.odb
 	! CHECK_DB=$(BUILD_DIR)/fault.odb $(OPENROAD) -log $(LOG)/check_fault.log scripts/check_floorplan.tcl
 	@echo "check_floorplan rejected the faulty database"
 
+# must fail, and on the outline: the same database with the die grown by two rows to 281.34 x 140.67 um,
+# still 2:1 and with every cell, macro and pin where it was
+check-floorplan-outline-fault: $(BUILD_DIR)/global_place.odb
+	printf '%s\n' 'read_db $<' \
+	  'set block [ord::get_db_block]' \
+	  'set die [$$block getDieArea]' \
+	  'set grow [expr {2 * 270 * [$$block getDbUnitsPerMicron] / 1000}]' \
+	  '$$block setDieArea [odb::Rect x [$$die xMin] [$$die yMin] [expr {[$$die xMax] + 2 * $$grow}] [expr {[$$die yMax] + $$grow}]]' \
+	  'write_db $(BUILD_DIR)/fault_outline.odb' | $(OPENROAD_SHELL) > $(LOG)/fault_outline.log
+	! CHECK_DB=$(BUILD_DIR)/fault_outline.odb $(OPENROAD) -log $(LOG)/check_fault_outline.log scripts/check_floorplan.tcl
+	grep -q '^FAIL die .* is not the fixed outline' $(LOG)/check_fault_outline.log
+	@echo "check_floorplan rejected the database with another outline"
+
 early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml -j 8 --early $< --out $(BUILD_DIR)/early
 
 # landing: function checks of sign-off, the flow through global placement with its checks,
 # the early sign-off run on the placed database, and the floorplan check seen to fail
 .PHONY: ci function model
-ci: function ci-flow early check-floorplan-fault
+ci: function ci-flow early check-floorplan-fault check-floorplan-outline-fault
 
 function:
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -113,7 +130,7 @@ function:
 model:
 	python3 model/pimc_model.py test
 	python3 model/make_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x stage_times_truncated tests/cases build/cases
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -41,7 +41,12 @@ set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set site_width [expr {[[$tap getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$tap getSite] getHeight] / double($dbu)}]
 
-# core for 54% of cells, taps and macros; die 2:1 with the core inset by the margin on every side
+# outline fixed at RTL freeze (dd6e339): die 280.26 x 140.13 um, core inset by 3.24 um on every side.
+# It was derived once from the frozen netlist: core for 54% of cells, taps and macros, die 2:1 with the
+# core inset by the margin. The derivation still runs and is reported beside the fixed outline, so that
+# a netlist that no longer fits the plan shows in the report; the die itself no longer follows synthesis.
+set fixed_die_width 280.26
+set fixed_die_height 140.13
 set taps 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_required [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
@@ -49,10 +54,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_required)) / 2.0}]
   set rows [expr {int(round($core_height / $row_height))}]
   set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2.0 * $margin}]
-  set die_width [expr {$aspect * $die_height}]
-  set core_width [expr {$die_width - 2.0 * $margin}]
+  set derived_height [expr {$core_height + 2.0 * $margin}]
+  set derived_width [expr {$aspect * $derived_height}]
+  set core_width [expr {$derived_width - 2.0 * $margin}]
   set taps [expr {$rows * ($core_width / (2.0 * $tap_distance) + 4)}]
+}
+set die_width $fixed_die_width
+set die_height $fixed_die_height
+set margin $core_margin
+set rows [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
+if {abs($rows * $row_height + 2.0 * $margin - $die_height) > 1e-6} {
+  error "fixed die height $die_height is not a whole number of rows plus the margins"
 }
 set core_lx $margin
 set core_ly $margin
@@ -196,13 +208,14 @@ set out [open $build_dir/reports/floorplan.txt w]
 puts $out "cell area (scan flops in)  [format %.1f $cell_area] um2"
 puts $out "macro area                 [format %.1f $macro_area] um2"
 puts $out "tap area, estimated        [format %.1f [expr {$taps * $tap_area}]] um2"
-puts $out "core = (cells + macros + taps) / $utilization = [format %.1f $core_required] um2"
-puts $out "core height h from (2h + 2m) h = core, m = $margin um margin"
-puts $out "die    0 0 [format %.3f $die_width] [format %.3f $die_height]"
+puts $out "derivation at RTL freeze: core = (cells + macros + taps) / $utilization = [format %.1f $core_required] um2"
+puts $out "  core height h from (2h + 2m) h = core, m = $margin um margin"
+puts $out "  die from this netlist at $utilization: [format %.3f $derived_width] x [format %.3f $derived_height] um"
+puts $out "die    0 0 [format %.3f $die_width] [format %.3f $die_height] (fixed at RTL freeze)"
 puts $out "core   [format %.3f $core_lx] [format %.3f $core_ly] [format %.3f $core_ux] [format %.3f $core_uy]"
 puts $out "rows   $rows"
 puts $out "pin keep-out [format %.3f $pin_keepout] um for $face_pins pins, side keep-out [format %.3f $side_keepout] um"
-puts $out "utilization [format %.2f [utilization_percent]] %"
+puts $out "utilization on the fixed outline [format %.2f [utilization_percent]] %"
 dict for {role inst} $roles {
   set box [$inst getBBox]
   puts $out "$role [$inst getName] [$inst getOrient] [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]]"

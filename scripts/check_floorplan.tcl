@@ -29,6 +29,19 @@ set core_width [expr {$core_ux - $core_lx}]
 if {abs($die_width / $die_height - 2.0) > 0.005} {
   fail "die [format %.3f $die_width] x [format %.3f $die_height] is not 2:1"
 }
+# the outline fixed at RTL freeze, to the database unit: die 280.26 x 140.13 um at the origin, core inset 3.24 um
+set fixed_outline {0 0 280.26 140.13}
+set fixed_core {3.24 3.24 277.02 136.89}
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list $core_lx $core_ly $core_ux $core_uy]
+foreach {what box wanted} [list die $die_box $fixed_outline core $core_box $fixed_core] {
+  foreach got $box want $wanted {
+    if {round($got * $dbu) != round($want * $dbu)} {
+      fail "$what [join [lmap v $box {format %.3f $v}] { }] is not the fixed outline's [join $wanted { }]"
+      break
+    }
+  }
+}
 
 # utilization: 54% at the floorplan, and room left once placed
 set used 0.0
@@ -49,8 +62,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set repaired [expr {[info exists ::env(CHECK_REPAIRED)] && $::env(CHECK_REPAIRED)}]
-if {!$repaired && abs($utilization - 54.0) > 0.5} {
-  fail "starting utilization [format %.2f $utilization] % is not 54 %"
+# the fixed outline was derived for 54%; a netlist that strays far from it no longer fits the plan
+if {!$repaired && abs($utilization - 54.0) > 2.0} {
+  fail "starting utilization [format %.2f $utilization] % on the fixed outline is not within 2 points of 54 %"
 }
 if {$repaired && ($utilization < 53.5 || $utilization > 70.0)} {
   fail "utilization after repair [format %.2f $utilization] % is outside 53.5 to 70 %"

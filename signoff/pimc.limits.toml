@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 49,000 cells
+# size setting: twice the first plan of 49,000 cells; the size check allows 1.5 times it
 cells = 98000
 
 [limits]
@@ -78,3 +78,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# outline fixed at RTL freeze: 280.26 x 140.13 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 39272
+max = 39274
