@@ -128,7 +128,10 @@ estimate_parasitics -placement
 
 # far clock sinks
 # the builder left a few leaves whose flops lie over 100 um from their buffer (TT clock slew 88 ps, limit
-# 60, in r14), so on a leaf whose SS slew passes 60 ps the flops over 60 um away get a buffer of their own
+# 60, in r14), so on a leaf whose SS slew passes 60 ps the flops over 60 um away get a buffer of their own.
+# The cause was the clock-gate split, which cut groups by count and left four u_input flops on a gate
+# 150 um away (r27); the split now cuts groups at gaps and at 60 um across, and this guard inserted no
+# buffer in the trial on r27's placement. It stays, and the log and reports/cts_far_sinks.txt give its count.
 set clock_far [expr {60 * $dbu}]
 set clock_slew_limit 60.0
 set far_buffers 0
@@ -174,6 +177,9 @@ foreach net [$block getNets] {
   incr far_buffers
 }
 puts "far clock sinks: $far_buffers buffers"
+set out [open $build_dir/reports/cts_far_sinks.txt w]
+puts $out "far clock sinks: $far_buffers buffers after the tree"
+close $out
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
