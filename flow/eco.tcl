@@ -136,16 +136,42 @@ foreach net [$block getNets] {
 # towards more hold delay.
 
 # setup at SS, then hold at SS and FF
-# hold at a top read 4 to 6 ps worse in flat timing than in the block alone, so the block keeps 10 ps
-unset_dont_use [get_lib_cells $dont_use_slvt]
-set_dont_use $dont_use
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
-cap_slvt
-set_dont_use $dont_use_slvt
-set hold_cells [get_lib_cells $hold_delay_cells]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
-set_dont_use $hold_cells
+# hold at a top read 4 to 6 ps worse in flat timing than in the block alone, so the block keeps 10 ps.
+# The resizer gives every net that it touches, trials that it undoes included, its own placement estimate
+# in place of the extracted parasitics, and with those it read 10.0 ps of hold at FF in r27 where a fresh
+# session on the same database and SPEF read 7.6 ps (a flop-to-inverter net: 0.6 fF of estimated wire
+# against next to none extracted). So after each repair the extracted parasitics are read again, the
+# margins are judged on them. The resizer re-estimates those nets again as soon as it looks at them, so
+# a repeat at the same margin sees the same 10 ps and changes nothing (seen in a trial on r27's database);
+# the margin given to the resizer is therefore raised by what the extracted reading falls short, round by
+# round, until the extracted reading holds the 10 ps.
+set eco_hold_margin 10.0
+set repair_hold_margin $eco_hold_margin
+set eco_rounds 4
+set eco_log [open $build_dir/reports/eco_rounds.txt w]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  unset_dont_use [get_lib_cells $dont_use_slvt]
+  set_dont_use $dont_use
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
+  cap_slvt
+  set_dont_use $dont_use_slvt
+  set hold_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 -verbose
+  set_dont_use $hold_cells
+  set estimated [list [worst_slack -corner $setup_corner -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]]
+  read_spef $build_dir/route.spef
+  set extracted [list [worst_slack -corner $setup_corner -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]]
+  set line [format "round %d, hold margin %.1f ps: setup SS / hold SS / hold FF %.1f / %.1f / %.1f ps on the resizer's parasitics, %.1f / %.1f / %.1f ps on the extracted ones" \
+    $round $repair_hold_margin {*}$estimated {*}$extracted]
+  puts $eco_log $line
+  flush $eco_log
+  puts "eco: $line"
+  lassign $extracted setup hold_ss hold_ff
+  if {$setup >= 0 && min($hold_ss, $hold_ff) >= $eco_hold_margin - 0.5} break
+  set repair_hold_margin [expr {min(20.0, $repair_hold_margin + $eco_hold_margin - min($hold_ss, $hold_ff))}]
+}
+close $eco_log
 report_timing_stage eco_repaired
 
 # cells that keep their master are locked while new and resized cells are legalized, since a cell
