@@ -13,13 +13,13 @@ slew-eco: $(BUILD_DIR)/slew_eco.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/views/$(DESIGN).lef
+views: $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).gds
 
 $(BUILD_DIR)/route.digest: $(BUILD_DIR)/cts.odb FORCE
 	$(call digest,$< $(LIBRARY) $(SDC) flow/route.tcl flow/names.tcl flow/report.tcl,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SECONDS=$(ROUTE_SECONDS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.digest
-	$(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
+	$(call timed,route) $(OPENROAD) -threads $(THREADS) -log $(LOG)/route.log flow/route.tcl
 
 # drivers over the slew limit on their extracted wires take the SLVT cell of the same footprint, with
 # no wire changed
@@ -32,7 +32,7 @@ $(BUILD_DIR)/slew_eco.digest: $(BUILD_DIR)/$(ROUTED).odb FORCE
 	$(call digest,$< $(BUILD_DIR)/$(ROUTED).spef $(LIBRARY) $(SDC) flow/slew_eco.tcl flow/report.tcl,ROUTED=$(ROUTED))
 
 $(BUILD_DIR)/slew_eco.odb: $(BUILD_DIR)/slew_eco.digest
-	$(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
+	$(call timed,slew_eco) $(OPENROAD) -threads $(THREADS) -log $(LOG)/slew_eco.log flow/slew_eco.tcl
 
 # repair on extracted parasitics, the changed nets routed again and the router's leftovers repaired
 ECO_ROUTE_PASSES ?= 16
@@ -44,10 +44,11 @@ $(BUILD_DIR)/eco.digest: $(BUILD_DIR)/route.odb FORCE
 
 # an attempt that stops on DRT-1231 names its pin, and the next attempt opens that pin's net as well
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.digest
-	$(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
+	$(call timed,eco) $(OPENROAD) -threads $(THREADS) -log $(LOG)/eco.log flow/eco.tcl
 	rm -f $(BUILD_DIR)/eco_reopen.txt
 	for attempt in 1 2 3; do \
-	  THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOG)/eco_route_$$attempt.log \
+	  THREADS=$(ECO_THREADS) $(call timed,eco_route_$$attempt) $(OPENROAD) -threads $(ECO_THREADS) \
+	    -log $(LOG)/eco_route_$$attempt.log \
 	    flow/eco_route.tcl && exit 0; \
 	  grep -q '^\[ERROR DRT-1231\]' $(LOG)/eco_route_$$attempt.log || exit 1; \
 	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
@@ -60,7 +61,7 @@ $(BUILD_DIR)/final.digest: $(BUILD_DIR)/slew_eco.odb FORCE
 
 # the shift constraints need a session of their own, since a mode's port budgets can't be read twice
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.digest
-	$(OPENROAD) -threads $(THREADS) -log $(LOG)/finish.log flow/finish.tcl
+	$(call timed,finish) $(OPENROAD) -threads $(THREADS) -log $(LOG)/finish.log flow/finish.tcl
 	printf '%s\n' 'source flow/load.tcl' 'set ::clock_tree_built 1' 'open_stage final ss shift' \
 	  'write_sdc -no_timestamp $$build_dir/final_shift.sdc' | $(OPENROAD_SHELL) > $(LOG)/finish_shift.log
 
@@ -78,7 +79,7 @@ $(BUILD_DIR)/gds.digest: $(BUILD_DIR)/final.odb FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.digest
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
-	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fakeram_256x64' $(call timed,stream) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/final.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/stream.log 2>&1
 
@@ -87,12 +88,17 @@ $(BUILD_DIR)/views.digest: $(BUILD_DIR)/final.odb FORCE
 	$(call digest,$< flow/settings.tcl flow/load.tcl constraints/views.sdc flow/views.tcl flow/pin_order.tcl)
 
 $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
-	$(foreach corner,$(CORNERS),CORNER=$(corner) $(OPENROAD) -threads $(THREADS) -log $(LOG)/views_$(corner).log flow/views.tcl &&) true
+	$(foreach corner,$(CORNERS),CORNER=$(corner) $(call timed,views_$(corner)) $(OPENROAD) -threads $(THREADS) -log $(LOG)/views_$(corner).log flow/views.tcl &&) true
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/$(DESIGN).v
 	cp $(BUILD_DIR)/final_func.sdc $(BUILD_DIR)/views/$(DESIGN)_func.sdc
 	cp $(BUILD_DIR)/final_shift.sdc $(BUILD_DIR)/views/$(DESIGN)_shift.sdc
-	$(OPENROAD) -log $(LOG)/pin_order.log flow/pin_order.tcl
+	$(call timed,pin_order) $(OPENROAD) -log $(LOG)/pin_order.log flow/pin_order.tcl
+
+# the stream among the hand-off views, under the block's name
+$(BUILD_DIR)/views/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # layout picture for the README, committed by hand with the run that made it
 picture: $(BUILD_DIR)/final.odb
-	$(OPENROAD) -log $(LOG)/picture.log flow/picture.tcl
+	$(call timed,picture) $(OPENROAD) -log $(LOG)/picture.log flow/picture.tcl

@@ -42,3 +42,20 @@ signoff-run:
 own-checks-record:
 	$(MAKE) --no-print-directory own-checks > $(LOG)/own_checks.txt 2>&1; echo $$? > $(LOG)/own_checks.status
 	cat $(LOG)/own_checks.txt
+
+.PHONY: stage-times stage-times-fault
+
+# wall time and peak memory of every stage that ran in this build folder
+stage-times:
+	python3 scripts/stage_times.py $(LOG)
+
+# must fail: a time report cut off before its figures
+stage-times-fault:
+	! python3 scripts/stage_times.py tests/cases/stage_times_truncated
+	@echo "stage_times rejected the truncated report"
+
+.PHONY: checksums
+
+# content checksums of every stage's database (instances, pins, nets and wires, grid), for comparing builds
+checksums:
+	python3 scripts/stage_checksums.py $(BUILD_DIR) --out $(BUILD_DIR)/reports/checksums.txt

@@ -55,22 +55,65 @@ if {$slvt_share > $slvt_limit} {
   lappend failures "SLVT share [format %.2f $slvt_share] % over $slvt_limit %"
 }
 
-# insertion delay and spread at the registers, both clocks
-# late arrivals come from SS and early ones from FF, with both corners loaded
+# insertion delay and skew at the sinks of each clock, flops apart from the SRAM clock pins, the clock
+# gates and the lockup latch, each end named
+# SS figures are the late arrivals and FF figures the early ones, with both corners loaded
+proc sink_class {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} { return sram }
+  if {[string match ICG* $master]} { return gate }
+  if {[regexp {^(DLL|DHL)} $master]} { return latch }
+  return flop
+}
+proc pin_xy {pin} {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+}
+set sram_lead_planned 60.0
+set sram_reach 60.0
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
   foreach clock {clk ring_clk} {
-    set arrivals {}
+    set classes {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      lappend arrivals [get_property $pin $property]
+      dict lappend classes [sink_class $pin] [list [get_property $pin $property] [get_full_name $pin]]
     }
-    if {[llength $arrivals] == 0} {
-      error "no register of $clock"
+    if {![dict exists $classes flop]} {
+      error "no flop of $clock"
     }
-    set sorted [lsort -real $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend lines [format "%s %s: %d clock pins, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
-      $corner $clock [llength $arrivals] [lindex $sorted 0] [lindex $sorted end] $mean \
-      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    foreach class {flop sram gate latch} {
+      if {![dict exists $classes $class]} continue
+      set sorted [lsort -real -index 0 [dict get $classes $class]]
+      set values [lmap entry $sorted {lindex $entry 0}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lassign [lindex $sorted 0] low low_pin
+      lassign [lindex $sorted end] high high_pin
+      lappend lines [format "%s %s %s: %d clock pins, insertion %.1f ps (%s) to %.1f ps (%s), mean %.1f ps, skew %.1f ps" \
+        $corner $clock $class [llength $values] $low $low_pin $high $high_pin $mean [expr {$high - $low}]]
+      if {$class eq "flop"} {
+        set flop_entries $sorted
+      }
+    }
+    # each SRAM against the flops within 60 um of it, as the tree stage plans it (60 ps ahead)
+    if {[dict exists $classes sram]} {
+      foreach entry [dict get $classes sram] {
+        lassign $entry arrival name
+        lassign [pin_xy [get_pins $name]] sx sy
+        set near {}
+        foreach flop $flop_entries {
+          lassign [pin_xy [get_pins [lindex $flop 1]]] fx fy
+          if {abs($fx - $sx) + abs($fy - $sy) < $sram_reach} {
+            lappend near [lindex $flop 0]
+          }
+        }
+        if {![llength $near]} {
+          error "no flop within $sram_reach um of $name"
+        }
+        set near_mean [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+        lappend lines [format "%s %s SRAM %s: %.1f ps, %d flops within %.0f um at mean %.1f ps, lead %.1f ps (planned %.0f)" \
+          $corner $clock $name $arrival [llength $near] $sram_reach $near_mean [expr {$near_mean - $arrival}] $sram_lead_planned]
+      }
+    }
   }
 }
 sta::redirect_string_begin

@@ -224,6 +224,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--limit', type=int, required=True)
+    parser.add_argument('--latency', type=int, default=16, help='the fixed latency of the specification')
     parser.add_argument('--period', type=float, default=0.941)
     parser.add_argument('--runs', nargs='+')
     parser.add_argument('--jobs', type=int, default=3)
@@ -277,10 +278,12 @@ def main():
         passed = run.returncode == 0 and re.search(r'^BENCH PASS$', run.stdout, re.M) is not None
         if not figures:
             verdict = 'no latency line'
-        elif not passed:
-            verdict = 'bench failed'
         elif int(figures[-1]) > arguments.limit:
             verdict = 'above the limit'
+        elif int(figures[-1]) != arguments.latency:
+            verdict = 'not %d cycles' % arguments.latency
+        elif not passed:
+            verdict = 'bench failed'
         else:
             verdict = 'pass'
         return name, figures[-1] if figures else '-', verdict, time.time() - begun
@@ -289,7 +292,7 @@ def main():
         rows = list(pool.map(measure, runs))
     status = 0
     for row in rows:
-        if row[2] == 'above the limit':
+        if row[2] == 'above the limit' or row[2].startswith('not '):
             status = max(status, ABOVE_LIMIT)
         elif row[2] != 'pass':
             status = MEASURE_FAILED
