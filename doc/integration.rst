@@ -7,6 +7,97 @@ what the chip top must provide and what it can rely on at the block's boundary. 
 registers and packets are specified in the interface manual, and the timing rules in the
 specification.
 
+Figures below name the run that gave them. Those that rest on the SRAM's typical-only model
+(SRAM paths, power, drop) are estimates.
+
+Outline and views
+-----------------
+
+The block is a rectangle of 280.26 x 140.13 um with its origin at the lower left corner, the
+core inset 3.24 um on every side. The outline was derived at RTL freeze from the netlist at 54%
+utilization and is fixed since (specification, Floorplan). The six SRAMs stand at the west and
+east ends (``hist`` and ``corr`` in two columns at the west, ``map`` at the east), north and
+south.
+
+``make views``, which ``make signoff`` runs, builds every hand-off view from the final database
+of the signed-off chain (through the ECO stage) into ``build/pimc/views/``; none is committed:
+
+======================= ===========================================================================
+View                    Content
+======================= ===========================================================================
+``pimc.gds``            the stream, with the standard cells' layout merged
+``pimc.lef``            abstract: size, signal pins on M4 and M5, supply pins on M9, obstructions
+``pimc.v``              the final netlist without physical-only cells (taps, fill)
+``pimc_ss.lib``         timing model at SS, 0.63 V, 100 C, one corner a session
+``pimc_tt.lib``         timing model at TT, 0.70 V, 25 C
+``pimc_ff.lib``         timing model at FF, 0.77 V, 0 C
+``pimc.spef``           extracted parasitics of the final layout
+``pimc_func.sdc``       constraints of mode ``func``
+``pimc_shift.sdc``      constraints of mode ``shift``
+``pimc_pins.txt``       pin order: edge, pin, layer and centre of every pin
+======================= ===========================================================================
+
+``make read-views`` reads these views against the design (``scripts/read_views.py``); its report
+for run r27 is in ``runs/handoff.rst``. In r27's LEF the size equals the die, every signal pin
+lies on its planned edge at the layer and position of the pin-order view, the obstruction covers
+the whole die on M1 to M9 and the implant layers, and the supply pins are on M9 alone (10 VDD and
+12 VSS straps). The M9 obstruction covers the M9 supply straps as well: a top router that will
+not connect to a pin inside an obstruction of its own layer needs that M9 rectangle dropped,
+since the block has nothing on M9 but the supply straps.
+
+The kit's SRAM model (``fakeram_256x64``) has an abstract LEF and no layout, so ``pimc.gds`` holds each of the six ``fakeram_256x64``
+instances as a reference to an empty cell of that name. The SoC merge must supply the SRAM's
+layout under the cell name ``fakeram_256x64``, 16.72 x 42 um with the pins of its LEF, or the
+stream is not complete.
+
+The Liberty models are written in mode ``func``, where ``scan_en`` and ``test_mode`` are held at
+0, so those two inputs have no arc in them; the top times them with ``pimc_shift.sdc``. The
+SRAM has only a typical view, which the views' constraints (``constraints/views.sdc``) take with
+10% either way in every corner, so the SRAM part of each model is an estimate.
+
+Port budgets
+------------
+
+The block assumes these budgets, counted from the mean arrival of ``clk`` at its flops
+(``constraints/pimc.sdc``), and its sign-off times them in both modes. From the SS model of
+r27 (``runs/handoff.rst``), with the mean flop arrival of 357.8 ps after the ``clk`` pin:
+
+================= ============= ============================================== ===============
+Ports             Budget        SS model, r27                                  Outside time
+================= ============= ============================================== ===============
+``basis_*`` (66)  input 376 ps  worst setup -59.7 ps at the pin                642.9 ps
+``rx_*`` (34)     input 470 ps  worst setup -62.5 ps at the pin                645.7 ps
+``cancel_*`` (34) output 424 ps worst clock-to-output 419.3 ps at 4 fF        879.5 ps
+``ring_*``        4 ns          on ``ring_clk``, 100 MHz                       -
+================= ============= ============================================== ===============
+
+The outside time is what the top may spend between its register, clocked at the block's mean
+flop arrival, and the block's pin: the period less the setup and the mean arrival for an input,
+the period plus the mean arrival less the clock-to-output for an output. Each is above its
+budget. A top whose clock at its own registers is not balanced to the block's mean arrival
+takes the difference off these figures.
+
+Clock insertion and skew
+------------------------
+
+From ``make metrics`` on the routed layout of r27 (late arrivals at SS, early ones at FF):
+
+========================= ==================================== ====================================
+Sinks                     SS                                   FF
+========================= ==================================== ====================================
+``clk`` flops (18,863)    330.9 to 389.6 ps, mean 357.8,       159.3 to 203.1 ps, mean 172.0,
+                          skew 58.7 ps                         skew 43.8 ps
+``clk`` SRAM pins (6)     213.4 to 254.5 ps                    108.8 to 128.9 ps
+``ring_clk`` flops (122)  147.1 to 160.3 ps, mean 154.1,       66.4 to 72.2 ps, mean 69.3,
+                          skew 13.2 ps                         skew 5.8 ps
+========================= ==================================== ====================================
+
+The top's tree should present the ``clk`` pin of both instances at the same time and balance its
+own registers that talk to the block against the block's mean flop arrival (357.8 ps at SS,
+172.0 ps at FF after the pin). The SRAM pins lead the flops around them on purpose
+(specification, Clocks and margins). The Liberty models carry the insertion in their arcs, and
+``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins.
+
 Ring
 ----
 
@@ -100,6 +191,10 @@ VSS    15.74 + 50 i, i = 0 to 5        7.57 + 50 j, j = 0 to 2
 The SoC must place the bumps on these sites over both instances, or the block's drop figure does
 not hold.
 
+Run r27's sign-off gives 62.63 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
+of 2.28% on VDD and 1.17% on VSS from these sites, 76% and 39% of the 3% limit. All three are
+estimates on the SRAM's typical-only model.
+
 The specification's limit of 3% per rail covers the drop inside the block, from the bumps to the
 cells. The drop in the package and the chip grid up to the bumps adds to it, so the SoC's budget
 for static drop must keep 3% for the block within its own limit.
@@ -107,24 +202,43 @@ for static drop must keep 3% for the block within its own limit.
 Pin order
 ---------
 
-Pins are placed by the flow. The edge of each group is fixed by the floorplan, and the order
-within each group is given by the pin placement step of the floorplan script
-(``flow/floorplan.tcl``). On the west edge the order from south to north is ``basis_data[0]`` to
-``basis_data[31]``, ``rx_data[0]`` to ``rx_data[31]``, ``rx_valid``, ``rx_tag``,
-``basis_valid``, ``basis_tag``, then ``basis_data[32]`` to ``basis_data[63]``. The ring pins
-take 55 to 70% of the north edge from the west, and the south pins lie within 10 um of ``clk``
-on either side. The hand-off LEF, which the flow does not write yet, is the view that the SoC
-top abuts to.
+Pins are placed by the floorplan script (``flow/floorplan.tcl``); ``pimc_pins.txt`` lists every
+pin with its edge, layer and centre. West and east pins are on M4, north and south pins on M5,
+each 0.096 um from the next. In r27:
 
-====== ========================================================================================
-Edge   Pins
-====== ========================================================================================
-west   ``basis_data``, ``basis_valid``, ``basis_tag``, ``rx_data``, ``rx_valid``, ``rx_tag``
-east   ``cancel_data``, ``cancel_valid``, ``cancel_tag``
-north  ``ring_in_data``, ``ring_in_strobe``, ``ring_clk``, ``ring_rst_n``, ``ring_out_strobe``,
-       ``ring_out_data``, toward the east end
-south  ``clk`` at the middle, with ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-       ``scan_out`` beside it
-====== ========================================================================================
+====== ======================================================================================
+Edge   Pins, in order
+====== ======================================================================================
+west   from south to north, y = 63.900 to 73.404 um: ``basis_data[0]`` to ``basis_data[31]``,
+       ``rx_data[0]`` to ``rx_data[31]``, ``rx_valid``, ``rx_tag``, ``basis_valid``,
+       ``basis_tag``, ``basis_data[32]`` to ``basis_data[63]``
+east   from south to north, y = 69.948 to 73.116 um: ``cancel_data[0]`` to ``cancel_data[31]``,
+       ``cancel_valid``, ``cancel_tag``
+north  from west to east, x = 155.868 to 157.692 um: ``ring_in_data[0]`` to ``ring_in_data[7]``,
+       ``ring_in_strobe``, ``ring_clk``, ``ring_rst_n``, ``ring_out_strobe``,
+       ``ring_out_data[0]`` to ``ring_out_data[7]``
+south  from west to east, x = 140.124 to 141.948 um: ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+====== ======================================================================================
 
-Both instances use the same LEF.
+``clk`` is on the M5 track nearest the middle of the south edge (x = 140.124 um). The supply
+rows of ``pimc_pins.txt`` give the centre of each supply pin's straps, not an edge. Both
+instances use the same LEF.
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]`` (``doc/scan.rst``):
+chain 0 holds 2,374 flops and chains 1 to 7 hold 2,373 each. Chain 7 starts with the 122
+``ring_clk`` flops, then passes the lockup latch ``scan_lockup_latch`` (clocked by ``ring_clk``)
+and goes on through ``clk`` flops; chains 0 to 6 hold ``clk`` flops only. In shift, ``scan_en``
+and ``test_mode`` are high and both clocks run at 100 MHz (``pimc_shift.sdc``); in use both are
+tied low. The chains and the lockup latch are the same in both instances.
+
+Latency
+-------
+
+The latency from a receive sample at ``rx_*`` to its cancelled sample at ``cancel_*`` is fixed at
+16 ``clk`` cycles for every sample and setting, within the specification's limit of 18.
+``make netlist-latency`` runs the eleven bench runs on the final netlist and found 16 cycles in
+all of them in r27; the check fails on a netlist whose cancelled outputs leave one cycle late.

@@ -453,13 +453,36 @@ to arrive a little before the flops around them. The write paths into the macros
 hundred ps of slack to absorb the earlier clock, and it eases the 50 ps hold on the 444 macro
 inputs.
 
+The tree stage plans the SRAM branch 60 ps ahead of the mean clock of the flops within 60 um of
+each SRAM, on placement parasitics. On the routed layout of r27 the lead is 104 to 143 ps at SS
+and 44 to 65 ps at FF (``make metrics``): the branch's long wires arrive earlier once routed than
+their estimate, while the flops' deeper tree does not move as much. The lead is reported and not
+corrected; the SRAM read paths gain what the write paths lose, and both close.
+
+The 130 clock gates of the RTL are cloned by location before the tree is built, so that each
+gate sits among the flops that it clocks and its enable path is short. The loads of a gate are
+cut in two, recursively, along the longer side of their box, at the widest gap between
+neighbours within the middle half and, where possible, at a cut that leaves whole groups of 24 on
+one side, until each group has at most 24 loads and is at most 60 um across (width plus height).
+An earlier split cut the loads into strips by count alone, and one strip reached across the gap
+between the west-edge input flops of ``u_input`` and its flops in the middle of the die: four
+``sample_basis`` flops were left 120 to 150 um from their gate's leaf and needed a buffer
+inserted after the tree. That buffer was a patch on the split; with the split by gaps the
+farthest load on r27's placement is 35 um from its gate, and no buffer is inserted after the
+tree. The stage keeps the check for far sinks and reports its count (0).
+
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side west to east, following the receive chain. At
-49,000 cells of about 0.13 um2 (6,400 um2) and six macros of 16.72 x 42 um (4,210 um2), 54%
-utilization of standard cells and macros over the core gives a core of about 200 x 100 um. The
-synthesized area fixes the real figure, and the outline is frozen with the RTL.
+The outline is a 2:1 rectangle, long side west to east, following the receive chain. At the
+first plan's estimate of 49,000 cells of about 0.13 um2 (6,400 um2) and six macros of 16.72 x
+42 um (4,210 um2), 54% utilization of standard cells and macros over the core gave a core of
+about 200 x 100 um. The synthesized area fixed the real figure: at RTL freeze the netlist's
+15,433 um2 of cells, 4,213 um2 of macros and an estimated 137 um2 of taps, over 54%, need a core
+of 36,636 um2, which with the 2:1 die and a 3.24 um margin on every side gives 495 rows and a
+die of 280.26 x 140.13 um. That outline is now fixed: the floorplan script takes it as given,
+still works the derivation out from the netlist and reports both, and the floorplan check fails
+on any other die or core.
 
 The four basis macros stand in two columns in the west third, flush with the north and south
 core edges. ``hist`` faces east (MY at north, R180 at south) and ``corr`` faces west (R0 at
