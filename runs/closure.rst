@@ -1,0 +1,170 @@
+Closure at the frozen outline
+=============================
+
+This record gives, for each closure item, what was measured, the cause found and what was done.
+The trials ran on copies of run r27's build folder (commit 918514a) and on r20's (commit 2769fdd),
+in scratch folders outside the repository; the clean run that carries the changes is r28, below.
+
+1. Outline fixed
+----------------
+
+``flow/floorplan.tcl`` takes the die of 280.26 x 140.13 um and the 3.24 um margin as fixed
+figures. It still works out the die that 54% gives on the netlist and reports it beside the
+fixed one (``reports/floorplan.txt``: "die from this netlist at 0.54: 280.260 x 140.130 um",
+utilization on the fixed outline 54.00 %). Run on r27's synthesized netlist, the stage wrote a
+``floorplan.odb`` byte for byte equal to r27's, so nothing after it moved.
+
+``scripts/check_floorplan.tcl`` fails on any die or core other than the fixed ones, to the
+database unit, and holds the starting utilization within 2 points of 54%.
+``make check-floorplan-outline-fault`` grows the die of a placed database by two rows (281.34 x
+140.67 um, still 2:1) and requires the check to fail on the outline; it did, with
+``FAIL die 0.000 0.000 281.340 140.670 is not the fixed outline's 0 0 280.26 140.13`` (and the
+pins then off the new edge). It runs in ``make ci``.
+
+2. Flow timing against sign-off
+-------------------------------
+
+Before (r27), worst slacks in ps:
+
+============================================= ========== ========== ==========
+Reading                                       setup SS   hold SS    hold FF
+============================================= ========== ========== ==========
+ECO repair, in the resizer's session          16.9       21.7       10.0
+fresh session, ECO-placed database, route
+SPEF (trial)                                  21.7 [1]_  -          7.6
+flow's last report (ECO stage after its
+routing, and the slew stage)                  16.3       20.2       7.6
+sign-off ``slack``                            16.3       20.2       8.0
+============================================= ========== ========== ==========
+
+.. [1] the trial's report listed endpoints under 25 ps by path group, so its worst setup is that
+   of the ``clk`` group's listed endpoints; the other figures are of the whole design.
+
+The flow's last report and sign-off already agreed within 1 ps (0.4 ps at FF hold). The gap was
+between the repair and everything after it. The endpoints that differ were found by reporting
+the same paths in the repair session and in a fresh session on the same database and SPEF: the
+worst, ``u_nlms_update.regressor_line[110]_reg/D`` at FF, read 10.30 ps in the repair and 7.60
+ps fresh, and the only difference along it was the net from ``regressor_line[78]_reg/QN`` to
+``_115776_/A``: 1.68 fF in the repair, 1.07 fF (pins alone) fresh. The resizer gives every net
+that it touches, trials that it undoes included, its own placement estimate in place of the
+extracted parasitics. Its log shows it: 400 endpoints under the 10 ps margin at 5.4 ps, and the
+worst rising to 10.0 ps with 13 buffers inserted and most rows changing nothing. Not the cause of
+the gap: the ECO routing, which moved single endpoints (``u_input.port_receive[17]_reg/SI`` from
+13.9 to 7.6 ps) but left the worst at 7.6 ps, and what the fresh session shares with the repair
+session (one SPEF for both corners, the FF Liberty set of STA-1111).
+
+Fix (``flow/eco.tcl``): after each repair the route SPEF is read again and the margins are
+judged on the extracted parasitics; where hold falls short, the margin given to the resizer is
+raised by the shortfall and the repair is repeated, up to four rounds
+(``reports/eco_rounds.txt``). Repeating at the same margin does nothing, since the resizer
+re-estimates the same nets before it judges them: in the trial on r27's database round 1 read
+10.0 / 7.6 ps (resizer / extracted) at FF and three repeats at 10 ps changed nothing; with the
+raised margin, round 2 at 12.4 ps inserted 89 hold buffers and read 12.4 / 10.3 ps.
+
+Margins that the repair stages aim at:
+
+================================ ==================================== ===========================
+Stage                            Setup                                Hold
+================================ ==================================== ===========================
+placement                        25 ps at SS, placement parasitics    -
+clock trees                      0 ps, placement parasitics           SS and FF, placement
+global route (route stage)       15 ps at SS, global-route parasitics 10 ps at SS and FF
+ECO                              0 ps at SS, extracted                10 ps at SS and FF,
+                                                                      extracted
+================================ ==================================== ===========================
+
+The figures after the change are those of r28, below.
+
+3. Repeatable builds
+--------------------
+
+Content checksums compare instances (name, master, location, orientation, status), connectivity
+and guides; the database files differ in bytes between builds even where the content is the same,
+so they are not compared byte for byte. ``make checksums`` (``scripts/stage_checksums.py``) now
+writes such checksums for every stage, from DEF sections.
+
+================ =================================================================================
+Stage            Between two builds of the same inputs at the same thread counts
+================ =================================================================================
+synthesis to     byte for byte equal (r20 and r27: ``synth.v``, ``global_place.odb``)
+global placement
+placement        one cell's orientation differs and nothing else: ``_135304_`` MX in r20, R180 in
+                 r27; ``_148122_`` R0 and MY in two repeat runs from r27's global placement;
+                 connectivity and every location equal
+clock trees      equal in content: two repeat runs from one placement, r20 and r27. The tree
+                 stage's legalization puts almost every cell back to its row's orientation
+                 (34,000 cells mirrored after placement, 825 after the tree), which also removes
+                 the placement's one-cell difference
+global route     equal in content, guides included: two repeat runs from one tree database at 14
+and its repairs  threads, r20 and r27
+detailed route   differs: the first pass left 27,838 markers in r20 and 27,836 in r27 from
+                 global-route databases equal in content (27,842 in r18)
+================ =================================================================================
+
+The first stage whose output differs is detailed routing, and its input is equal in content, so
+the cause lies in the tool's detailed router, not in the flow's thread counts, time budget, seeds
+or file order: every stage's thread count is pinned (8 up to the clock trees, ``THREADS`` after),
+and no Tcl dict or file list orders anything that reaches the router differently. The placement's
+one-cell difference also lies in a tool step (``optimize_mirroring`` gave the same result in six
+fresh sessions on the same input, at 1 and at 8 threads, so the difference comes from the state of
+the full stage), and the tree stage removes it. ``ROUTE_SECONDS`` ends the route stage on time, so
+the chain that signs off (r28) runs without it and ends on pass counts.
+
+A side finding: the tree stage's legalization undoes the placement's mirroring, so the wire length
+that ``optimize_mirroring`` gains at placement is lost after the tree. It is listed, not changed.
+
+4. Memory and time
+------------------
+
+r27 (from its logs): detailed routing 113 minutes and 43.9 GB at its peak; the ECO router 73
+minutes and 42.4 GB for 658 nets, of which 31 minutes are its first pass over every worker of the
+die. Memory of the ECO router at 10% of its first pass, on r27's ECO-placed database:
+
+=============================================== ========= ===============
+Setting                                         threads   memory at 10%
+=============================================== ========= ===============
+as in r27                                       14        17.0 GB (1:16)
+``MALLOC_ARENA_MAX=2``                          14        16.6 GB (3:45)
+as in r27                                       4         13.9 GB (4:21)
+without ``-single_step_dr`` (one plain pass)    14        16.8 GB (1:35)
+=============================================== ========= ===============
+
+Before the pass the router holds 4.5 to 5.9 GB; during the first pass it grows with the work done,
+to 37 to 40 GB, and stays there. The growth does not follow the thread count, the allocator's
+arenas or the stepping mode, so it is data that the router keeps for the die as it routes it. It
+was not brought down: the peak stays at 42 to 44 GB of the 47 GB machine, and the memory
+watchdog (stop at 2.5 GB free) stays the guard. Every stage's wall time and peak memory are now
+written by GNU time (``make stage-times``); r28's are below.
+
+5. Clock trees
+--------------
+
+The four ``u_input.sample_basis`` flops at the west edge (bits 0, 7, 21 and 25, at x = 18 um)
+were on the leaf of gate clone ``u_input.u_bundle_gate.u_icg_4``, placed at x = 152 um among its
+twenty other loads at x = 169 to 188 um. The split cut the gate's 274 loads into three strips of
+92 by count; the west cluster held 96, so its last four started the second strip and shared a
+group with flops 150 um east. That is a fault of the split, not of the design, so the split was
+changed (``flow/clock_gates.tcl``): recursive cuts at the widest gap, at most 24 loads and 60 um
+across. On r27's placement: 613 gates instead of 642, farthest load 35.4 um from its gate instead
+of 136.4 um, no group with a load over 40 um away (6 before). Trial t1 (placement and clock trees
+from r27's global placement): no buffer after the tree; clock-tree stage setup -2.0 ps and hold
+14.7 / 2.0 ps at SS / FF on placement parasitics (r27: +0.8, 11.6 / 9.7), both repaired again at
+the route stage.
+
+Skew among the registers of each clock, r27 routed (``make metrics`` as it now reports; SS late,
+FF early arrivals; each end named in ``reports/metrics.txt``):
+
+====================== ============================================= ==============================
+Sinks                  SS                                            FF
+====================== ============================================= ==============================
+``clk`` flops          330.9 (``u_input.sample_nlms_mu[2]_reg``) to  159.3 to 203.1 ps, skew 43.8
+                       389.6 ps (``u_input.sample_basis[7]_reg``),
+                       skew 58.7
+``clk`` SRAMs          213.4 (``u_corr0``) to 254.5 ps (``u_map0``)  108.8 to 128.9 ps
+SRAM lead on the       104.1 to 143.0 ps (planned 60)                44.2 to 65.2 ps
+flops within 60 um
+``ring_clk`` flops     147.1 to 160.3 ps, skew 13.2                  66.4 to 72.2 ps, skew 5.8
+====================== ============================================= ==============================
+
+The 213.4 to 389.6 ps range of r27's README row spans the SRAM pins and the flops together; the
+latest flop was one of the four behind the after-tree buffer.
