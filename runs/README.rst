@@ -318,9 +318,32 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after six passes, 0 after four ECO passes
      - 121,637
      - 59.71 %
+   * - t1 (trial)
+     - bf9b2bd's clock-gate split, placement and clock trees from r27's global placement
+     - 4
+     - clock trees (no routing)
+     - -2.0 (tree stage, placement parasitics)
+     - -0.003
+     - +14.7 / +2.0
+     - not routed
+     - not routed
+     - 120,516
+     - 59.63 %
+   * - e2 (trial)
+     - ecc3d06's ECO repair on r27's routed database and SPEF, stopped before the ECO router
+     - 4
+     - ECO repair, two rounds (hold margin 10.0, then 12.4 ps; 13 and 89 hold buffers)
+     - +16.9 (extracted, route SPEF)
+     - 0
+     - +27.8 / +10.3 (extracted, route SPEF)
+     - as r27
+     - not routed
+     - not counted
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
 timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r26), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
-(r20), ``clean_eco.rst`` (r27).
+(r20), ``clean_eco.rst`` (r27), ``closure.rst`` (t1, e2, the closure trials, and r28),
+``handoff.rst`` (the views read).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r27.
