@@ -133,8 +133,9 @@ The test command, which CI runs:
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
-floorplan check on a database broken on purpose. Through `.ci/run` with an empty home on a fresh
-clone of commit 1f3c648 it passed in 17.1 minutes. Other targets:
+floorplan check on two databases broken on purpose (a turned macro and a moved clock pin; a die
+grown by two rows). Through `.ci/run` with an empty home on a fresh clone of commit 6e6c78e it
+passed in 17.9 minutes. Other targets:
 
 | Target | Does |
 |---|---|
