@@ -77,13 +77,17 @@ Closed:
 - the self-checking testbench, written from the specification; sign-off's coverage and mutant
   bars;
 - constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the
-  hand-off views: scan chains stitched by location with one lockup latch, clock gates split by
-  location, buffers at every input but the clocks, the SRAM clock branch ahead of the flops
-  around the SRAMs, far clock sinks behind their own buffer, slew, setup and hold repair after
-  the tree and at global route, detailed routing to zero violations in six passes, the slew
-  ECO on the routed database, and the ECO stage, which repairs hold and slew on the routed
-  parasitics and routes the changed nets again (zero violations after four passes in r24 and
-  r27), part of the default chain;
+  hand-off views: the outline fixed at RTL freeze and checked to the database unit, scan chains
+  stitched by location with one lockup latch, clock gates split by location at gaps and at most
+  60 um across (no buffer after the tree), buffers at every input but the clocks, the SRAM clock
+  branch ahead of the flops around the SRAMs, slew, setup and hold repair after the tree and at
+  global route, detailed routing to zero violations, the slew ECO on the routed database, and the
+  ECO stage, which repairs hold and slew with its margins judged on the extracted parasitics and
+  routes the changed nets again, part of the default chain; every stage's time and peak memory
+  recorded, and content checksums of every stage;
+- the hand-off views (`make views`: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, SDC of
+  both modes, pin order), read against the design by `make read-views` (`runs/handoff.rst`), and
+  the integration notes (`doc/integration.rst`);
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
 - sign-off: `SIGNOFF PASS` on run r27, `make signoff` through the ECO stage from a clean
   checkout of 918514a with an empty build folder, as on run r20 (without the ECO stage, clean
@@ -95,23 +99,33 @@ Closed:
   on the netlist, all passing on the final netlists and layouts of r20, r25 and r27.
 
 Open and weaknesses:
-- margins are thin: the worst hold slack is 8.0 ps at FF and the worst data slew 17 ps under the
-  limit (r27). The ECO stage repairs hold to 10 ps in the resizer's view, but a fresh reading of
-  the repaired database with the same SPEF gives 7.6 ps, because the resizer judges some paths
-  on other parasitics than the SPEF that timing reads; repeating the repair after reading the
-  SPEF again inserted nothing (`runs/routed_signoff.rst`);
-- routing at a fixed thread count does not repeat exactly (first pass 27,842, 27,838 and 27,836
-  markers in r18, r20 and r27), so each clean run routes a little differently; r20 and r27 both
-  reached zero violations in six passes;
+- margins are thin: the worst hold slack was 8.0 ps at FF and the worst data slew 17 ps under the
+  limit in r27. The cause of the gap between the ECO repair's 10.0 ps and the 7.6 to 8.0 ps read
+  after it is found: the resizer re-estimates every net that it looks at in place of the
+  extracted parasitics. The ECO stage now judges its margins on the extracted parasitics and
+  raises the margin given to the resizer by the shortfall (`runs/closure.rst`, item 2);
+- routing does not repeat exactly at a fixed thread count. The first stage whose output differs
+  between two builds is detailed routing, from global-route databases equal in content, so the
+  cause lies in the tool's router (first pass 27,842, 27,838 and 27,836 markers in r18, r20 and
+  r27; `runs/closure.rst`, item 3). The placement also differs by one cell's orientation between
+  builds, which the tree stage's legalization removes; that legalization also undoes the
+  placement's mirroring, whose wire-length gain is therefore lost (listed, not changed);
+- detailed routing and the ECO router hold 42 to 44 GB of the machine's 47 GB at 14 threads. The
+  memory grows with the work done in the router's first pass and does not follow the thread
+  count, the allocator's arenas or the stepping mode (`runs/closure.rst`, item 4); it was not
+  brought down, and the memory watchdog stays the guard;
+- the SRAM clock branch, planned 60 ps ahead of the flops around the SRAMs, leads them by 104 to
+  143 ps at SS once routed (r27); it is reported, not corrected;
+- the hand-off LEF obstructs M8 and M9 over the whole die as well as M1 to M7, so the M9 supply
+  straps lie inside an M9 obstruction, and the Liberty models have no arc at `scan_en` and
+  `test_mode`, which the views' mode holds at 0 (`doc/integration.rst`);
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
 - the ECO router's retry after `DRT-1231` (a pin without an access point, which stopped r23)
-  opens the named pin's net and routes again. r24 did not meet that stop. Run r26 routed r24's
-  repaired database with r23's pin given, and its net was routed with the others to zero
-  violations, but the make rule's loop that finds the pin in a log has only been run on r23's log
-  (r27 did not meet that stop either);
-- the block is about 2.5 times the planned 49,000 cells (121,637 routed in r27), so the outline
-  is larger than the planned 200 x 100 um;
+  opens the named pin's net and routes again; the make rule's loop that finds the pin in a log
+  has only been run on r23's log;
+- the block is about 2.5 times the first plan's estimate of 49,000 cells (121,637 routed in r27),
+  so the outline is larger than the first plan's 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
   half-adder arcs differ from the SS and TT files, so OpenSTA cannot pair those arcs across
   corners in the flow's multi-corner sessions (STA-1111); sign-off times one corner at a time;
