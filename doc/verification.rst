@@ -287,8 +287,17 @@ shifting every chain on the final netlist.
 the SRAM model and the ICGx1 model from ``tb/models/`` and gives the ICGx1 model to every other
 clock gate under its own name. It builds the bench on the netlist and runs every entry of
 ``bench.plusargs``. It fails when the build fails, when a run fails or prints no ``FIGURE
-latency_cycles`` line, or when a figure is above the limit. ``make netlist-latency-fault`` sets
-the limit to 15 and passes only when the check fails on the latency alone.
+latency_cycles`` line, when a figure is above the limit, or when a figure is not the fixed 16
+cycles of the specification (``--latency``). ``make netlist-latency-fault`` writes a copy of the
+netlist whose cancelled outputs are registered once more (``scripts/late_netlist.py``), so that
+they leave one cycle late, and passes only when the check fails on that copy with 17 cycles and
+the verdict "not 16 cycles". On r27's final netlist it did: 17 cycles in the ``workload`` run,
+exit 1. Before this the must-fail case lowered the limit to 15 cycles on the real netlist.
+
+``make read-views`` reads the hand-off views against the design (``runs/handoff.rst``), and
+``make read-views-fault`` passes only when it fails on a LEF with a pin moved to another edge and
+an SS model with a setup arc dropped; both ran on r27's views. ``make stage-times-fault`` passes
+only when the stage-times report refuses a GNU time report cut off before its figures.
 
 ========== ======= ============
 Run        Latency Run time (s)
