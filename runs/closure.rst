@@ -101,6 +101,19 @@ detailed route   differs: the first pass left 27,838 markers in r20 and 27,836 i
                  global-route databases equal in content (27,842 in r18)
 ================ =================================================================================
 
+``make checksums`` on r20's and r27's build folders (first 16 hex digits of each DEF section's
+SHA-256; pins are equal at every stage after the floorplan and left out)::
+
+  stage         components r20   components r27   nets r20         nets r27
+  floorplan     c35d6f46353d65d3 c35d6f46353d65d3 8e9dddbcd3247b9e 8e9dddbcd3247b9e
+  pdn           c35d6f46353d65d3 c35d6f46353d65d3 8e9dddbcd3247b9e 8e9dddbcd3247b9e
+  global_place  bcc33587543b100b bcc33587543b100b 8e9dddbcd3247b9e 8e9dddbcd3247b9e
+  place         2b10d03f3f56d243 4575f53047ab6b7a 8e1315ba6c438033 8e1315ba6c438033
+  cts           efc1fd0f99f203f7 efc1fd0f99f203f7 00fb1336e3e115b4 00fb1336e3e115b4
+  global_route  028d0946970f48d1 028d0946970f48d1 aa0913e5c178edad aa0913e5c178edad
+  route         028d0946970f48d1 028d0946970f48d1 b568554881ac5e04 e0146115932ca119
+  eco_placed    81de0e0e100ae93a ee110336741a08ef 2230058e7e8e866e b32bd5b54cbfe954
+
 The first stage whose output differs is detailed routing, and its input is equal in content, so
 the cause lies in the tool's detailed router, not in the flow's thread counts, time budget, seeds
 or file order: every stage's thread count is pinned (8 up to the clock trees, ``THREADS`` after),
