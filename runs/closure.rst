@@ -73,7 +73,15 @@ ECO                              0 ps at SS, extracted                10 ps at S
                                                                       extracted
 ================================ ==================================== ===========================
 
-The figures after the change are those of r28, below.
+In r28 the loop ran two rounds: round 1 at 10 ps read 10.0 ps at FF in the resizer's view and
+5.1 ps extracted; round 2 at 14.9 ps read 14.9 and 9.8 ps, within the 0.5 ps tolerance, and
+stopped. The raise is global, so round 2 repaired every endpoint under 14.9 ps in the resizer's
+view (3,558 of them): the ECO-placed database holds 3,468 more instances than the routed one
+(128,264 against 124,796; about 1.5% more area), where r27's ECO added 13 hold buffers, and the
+ECO router had 6,921 nets to route again instead of 658. The resizer's closing line of round 2
+("Inserted 6 hold buffers") counts only its last report interval; the instance counts are the
+figures. A repair that raises the margin only at the endpoints that fall short would do the same
+with far fewer buffers; it is not written. The figures after the change are those of r28, below.
 
 3. Repeatable builds
 --------------------
@@ -146,7 +154,9 @@ Before the pass the router holds 4.5 to 5.9 GB; during the first pass it grows w
 to 37 to 40 GB, and stays there. The growth does not follow the thread count, the allocator's
 arenas or the stepping mode, so it is data that the router keeps for the die as it routes it. It
 was not brought down: the peak stays at 42 to 44 GB of the 47 GB machine, and the memory
-watchdog (stop at 2.5 GB free) stays the guard. Every stage's wall time and peak memory are now
+watchdog stays the guard (it stops the flow's OpenROAD processes below 2.5 GB available; during
+r28's detailed routing the available memory fell to 3 GB, and the watchdog's threshold was
+lowered to 1.2 GB for the rest of the run). Every stage's wall time and peak memory are now
 written by GNU time (``make stage-times``); r28's are below.
 
 5. Clock trees
