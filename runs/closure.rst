@@ -191,3 +191,55 @@ flops within 60 um
 
 The 213.4 to 389.6 ps range of r27's README row spans the SRAM pins and the flops together; the
 latest flop was one of the four behind the after-tree buffer.
+
+6. Clean run r28
+----------------
+
+Run r28 is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record
+--release"`` in a fresh clone of commit ece5eca with an empty build folder, without
+``ROUTE_SECONDS``, so that the route stage ends on pass counts. It started at 13:07:39 UTC. It
+did not reach sign-off: the ECO router stopped twice on ``DRT-1231``, and the run was stopped at
+17:47 UTC in the make rule's second attempt, which had met two more such pins, because a third
+attempt, the views and the sign-off run would have run past the session. No figure of the
+README comes from r28, and the release run (``signoff run --release``) was not made.
+
+Stage times and peak memory (GNU time, ``make stage-times``):
+
+=============== ========= ============ ==============================================================
+Stage           Wall      Peak memory  Result
+=============== ========= ============ ==============================================================
+synthesis       2.9 min   1.56 GB      same netlist content as r27
+floorplan       0.3 min   0.70 GB      fixed outline, 54.00% on it
+grid            1.5 min   1.24 GB
+global place    1.2 min   0.69 GB
+placement       6.0 min   1.80 GB      613 clock gates after the split
+clock trees     15.2 min  2.39 GB      no far-sink buffer; setup -2.0 ps, hold 14.7 / 2.0 ps (SS /
+                                       FF) on placement parasitics, as in trial t1
+route           110.4 min 43.06 GB     global route 40 s, no overflow; setup -25.7 ps before and
+                                       +9.7 ps after its repair; detailed route 5,981 s, 0
+                                       violations after 7 passes (first pass 27,261 markers;
+                                       r27: 27,836 and six passes); routed: setup -3.3 ps, hold
+                                       15.0 / 3.9 ps
+ECO repair      9.2 min   3.46 GB      round 1 at 10 ps: 5.1 ps extracted at FF; round 2 at 14.9
+                                       ps: setup 12.2 ps, hold 32.2 / 9.8 ps extracted; 3,468 new
+                                       instances, 6,921 nets opened
+ECO router 1    63.0 min  42.79 GB     7,180 violations after the first pass, 2,784 after the
+                                       second; stopped in the third on ``DRT-1231`` at
+                                       ``u_correlator.g_ring_branch[1].g_ring[0].ring[145]_reg/SE``
+ECO router 2    stopped   -            that pin's net (``scan_enable_0235``) opened as well: 7,193
+                                       violations after the first pass, 2,759 after the second,
+                                       then ``DRT-1231`` at two more scan-enable pins; stopped
+=============== ========= ============ ==============================================================
+
+What r28 shows:
+
+- The outline, the clock-gate split and the tree are as the trials gave them, and the route stage
+  closes to zero router violations, two passes more than r27 at 14 minutes less.
+- The route stage's own peak, 43.06 GB, is the figure of item 4; the ECO router's 42.79 GB too.
+- The ECO repair loop reaches its hold margin on the extracted parasitics (9.8 ps at FF), but
+  the global margin raise opens ten times the nets of r27, and the ECO router then meets scan
+  enable pins without an access point, one after another. The make rule's retry ran for the
+  first time in a chain and did what it is written to do (the named pin's net was opened and
+  routed from its guide), but each attempt is a full ECO route of about an hour. This chain,
+  the one at HEAD, has therefore not been shown to sign off. The next step is a repair that
+  raises the margin only at the endpoints that fall short, and a run of the chain.
