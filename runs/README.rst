@@ -340,6 +340,18 @@ without taps. The records beside this file give the cause and the fix.
      - not routed
      - not counted
      - not read
+   * - r28
+     - ece5eca, ``make signoff`` in a fresh clone, empty build folder, no time budget
+     - 4
+     - route stage to zero violations (7 passes); ECO repair (two rounds, 3,468 new instances,
+       6,921 nets opened); ECO router stopped twice on ``DRT-1231``; run stopped, no sign-off
+     - -3.3 (route stage, extracted); +12.2 after the ECO repair (extracted, before its routing)
+     - -0.006 (route stage)
+     - +15.0 / +3.9 (route stage); +32.2 / +9.8 after the ECO repair
+     - 0
+     - 0 after seven passes; ECO router 2,784 and 2,759 after two passes
+     - not counted
+     - not read
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,

@@ -16,15 +16,24 @@ hidden, with the basis macros at the west end and the map macros at the east end
 ## Targets and results
 
 The RTL is frozen at commit dd6e339 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own
-timing is the flat timing. Flow figures come from two runs of `make signoff` in a fresh clone with
-an empty build folder, and both ended `SIGNOFF PASS` with all eight own checks passing:
+timing is the flat timing.
+
+**The chain at the current commit has not signed off.** Since r27 the flow fixes the outline (no
+change to any database), splits the clock gates at gaps and at 60 um, and judges the ECO repair's
+margins on the extracted parasitics. Its clean run r28 (`make signoff` in a fresh clone of
+ece5eca, `runs/closure.rst`) routed to zero violations, but its ECO repair raised the hold margin
+for every endpoint, opened 6,921 nets instead of 658, and the ECO router then stopped twice on
+scan-enable pins without an access point (`DRT-1231`); the run was stopped before sign-off to
+land within the session. No figure below comes from r28, and no release run was made.
+
+The figures below come from two earlier runs of `make signoff` in a fresh clone with an empty
+build folder, and both ended `SIGNOFF PASS` with all eight own checks passing:
 
 - r27: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ROUTED=eco ECO_THREADS=14` on
   commit 918514a, which built every stage to GDS and views through the ECO stage (hold repaired
   to 10 ps on the routed parasitics, 658 nets routed again to zero violations in four passes)
   and then ran the whole sign-off and the own checks, in 271 minutes (`runs/clean_eco.rst`).
-  This is the default chain since: the next commit made `ROUTED=eco` the default and changed
-  nothing else that a stage reads;
+  It was the default chain from 1f3c648 until the changes above;
 - r20: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` on commit 2769fdd, before the
   ECO stage was written, in 166 minutes (`runs/clean_checkout.rst`); `ROUTED=route` gives that
   chain now, with the same stage scripts apart from the slew stage's choice of input and the
@@ -89,21 +98,28 @@ Closed:
   both modes, pin order), read against the design by `make read-views` (`runs/handoff.rst`), and
   the integration notes (`doc/integration.rst`);
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
-- sign-off: `SIGNOFF PASS` on run r27, `make signoff` through the ECO stage from a clean
-  checkout of 918514a with an empty build folder, as on run r20 (without the ECO stage, clean
+- sign-off, for the chain of commit 918514a (not the current one, see above): `SIGNOFF PASS` on
+  run r27, `make signoff` through the ECO stage from a clean checkout of 918514a with an empty
+  build folder, as on run r20 (without the ECO stage, clean
   checkout of 2769fdd) and run r25, with every check passed or not applicable (lock in a clone,
   which passes in the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt
   view, hardened block or fault case); `signoff/pending` is empty;
 - the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
   input: metrics, scan shift through all eight chains, the four-state simulation and the latency
-  on the netlist, all passing on the final netlists and layouts of r20, r25 and r27.
+  on the netlist, all passing on the final netlists and layouts of r20, r25 and r27; and since
+  then the views reading and the netlist latency held to the fixed 16 cycles, both run with
+  their must-fail cases on r27's views and netlist, and the stage-times report with its
+  must-fail case.
 
 Open and weaknesses:
-- margins are thin: the worst hold slack was 8.0 ps at FF and the worst data slew 17 ps under the
-  limit in r27. The cause of the gap between the ECO repair's 10.0 ps and the 7.6 to 8.0 ps read
-  after it is found: the resizer re-estimates every net that it looks at in place of the
-  extracted parasitics. The ECO stage now judges its margins on the extracted parasitics and
-  raises the margin given to the resizer by the shortfall (`runs/closure.rst`, item 2);
+- the ECO stage at the current commit: the resizer re-estimates every net that it looks at in
+  place of the extracted parasitics, which is why r27's repair read 10.0 ps of hold at FF where
+  sign-off read 8.0 ps. The stage now judges its margins on the extracted parasitics and raises
+  the margin given to the resizer by the shortfall, but the raise is global: in r28 it added
+  3,468 instances and opened 6,921 nets for the ECO router, which did not finish
+  (`runs/closure.rst`, items 2 and 6). A raise at the short endpoints alone is not written;
+- margins are thin on the signed-off chain: the worst hold slack is 8.0 ps at FF and the worst
+  data slew 17 ps under the limit (r27);
 - routing does not repeat exactly at a fixed thread count. The first stage whose output differs
   between two builds is detailed routing, from global-route databases equal in content, so the
   cause lies in the tool's router (first pass 27,842, 27,838 and 27,836 markers in r18, r20 and
@@ -121,15 +137,29 @@ Open and weaknesses:
   `test_mode`, which the views' mode holds at 0 (`doc/integration.rst`);
 - sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
   runs of 20,000 cycles (`doc/verification.rst`);
-- the ECO router's retry after `DRT-1231` (a pin without an access point, which stopped r23)
-  opens the named pin's net and routes again; the make rule's loop that finds the pin in a log
-  has only been run on r23's log;
+- the ECO router's retry after `DRT-1231` (a pin without an access point) opens the named pin's
+  net and routes again. It ran for the first time in a chain in r28: the first attempt stopped
+  on one scan-enable pin, the second, with that net opened, on two more; each attempt is a full
+  ECO route of about an hour, so a large ECO cannot finish this way within a session;
 - the block is about 2.5 times the first plan's estimate of 49,000 cells (121,637 routed in r27),
   so the outline is larger than the first plan's 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
   half-adder arcs differ from the SS and TT files, so OpenSTA cannot pair those arcs across
   corners in the flow's multi-corner sessions (STA-1111); sign-off times one corner at a time;
 - three mutants survive (`doc/verification.rst`); none is observable at the ports.
+
+## Release
+
+Release 1.0 is not made. It needs a chain that signs off at the release commit: `make signoff`
+from a clean checkout to `SIGNOFF PASS` with the die-area goal, all own checks passing, and
+`signoff run signoff/pimc.toml --release` on that build, none of which has run at the current
+commit (r28 stopped in the ECO router). The last signed-off chain is r27's, on commit 918514a,
+whose figures the table above gives.
+
+The hand-off views are built by `make views` (and by `make signoff`) into `build/pimc/views/`:
+`pimc.gds`, `pimc.lef`, `pimc.v`, `pimc_ss.lib`, `pimc_tt.lib`, `pimc_ff.lib`, `pimc.spef`,
+`pimc_func.sdc`, `pimc_shift.sdc` and the pin order `pimc_pins.txt`; `make read-views` reads them
+against the design. The integration notes (`doc/integration.rst`) give their figures from r27.
 
 ## Tools
 
@@ -170,13 +200,16 @@ passed in 17.9 minutes. Other targets:
 | `make checksums` | content checksums of every stage's database, for comparing two builds |
 | `make model` | the model's self-test, and the vectors regenerated and compared |
 
-Each stage is redone when the digest of its inputs changes. Routing changes with the thread
-count, and at a fixed count it repeated closely but not exactly (runs r18, r20 and r27). The
-release command is `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ECO_THREADS=14`;
-from an empty build folder it took 271 minutes in r27: 20 minutes to the clock trees, 122 in
-global and detailed routing, 76 in the ECO stage, 6 to the views and 46 in the sign-off run
-with the own checks beside it. Detailed routing and the ECO router each hold 42 to 44 GB of the
-machine's memory at 14 threads. Build results go to `build/`, which is not part of the
+Each stage is redone when the digest of its inputs changes (a digest of database bytes, so a
+stage after a database equal in content but not in bytes is redone too). Routing changes with the
+thread count, and at a fixed count it repeats up to global routing but not in detailed routing
+(`runs/closure.rst`, item 3). The command for a clean run is `make signoff THREADS=14
+SIGNOFF_JOBS=14 ECO_THREADS=14`, without `ROUTE_SECONDS`, so that routing ends on pass counts.
+From an empty build folder r27 took 271 minutes (with a time budget that it did not reach). r28
+took 28 minutes to the clock trees and 110 minutes in the route stage, and the ECO router's first
+attempt 63 minutes; `make stage-times` lists every stage's time and peak memory. Detailed routing
+and the ECO router each hold 42 to 44 GB of the machine's memory at 14 threads.
+Build results go to `build/`, which is not part of the
 repository.
 
 ## Layout of the repository
