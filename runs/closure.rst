@@ -200,7 +200,7 @@ Run r28 is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS
 ``ROUTE_SECONDS``, so that the route stage ends on pass counts. It started at 13:07:39 UTC. It
 did not reach sign-off: the ECO router stopped twice on ``DRT-1231``, and the run was stopped at
 17:47 UTC in the make rule's second attempt, which had met two more such pins, because a third
-attempt, the views and the sign-off run would have run past the session. No figure of the
+attempt, the views and the sign-off run would have taken about three more hours. No figure of the
 README comes from r28, and the release run (``signoff run --release``) was not made.
 
 Stage times and peak memory (GNU time, ``make stage-times``):

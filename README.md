@@ -23,8 +23,8 @@ change to any database), splits the clock gates at gaps and at 60 um, and judges
 margins on the extracted parasitics. Its clean run r28 (`make signoff` in a fresh clone of
 ece5eca, `runs/closure.rst`) routed to zero violations, but its ECO repair raised the hold margin
 for every endpoint, opened 6,921 nets instead of 658, and the ECO router then stopped twice on
-scan-enable pins without an access point (`DRT-1231`); the run was stopped before sign-off to
-land within the session. No figure below comes from r28, and no release run was made.
+scan-enable pins without an access point (`DRT-1231`); the run was stopped before sign-off,
+since a third attempt, the views and the sign-off run would have taken about three more hours. No figure below comes from r28, and no release run was made.
 
 The figures below come from two earlier runs of `make signoff` in a fresh clone with an empty
 build folder, and both ended `SIGNOFF PASS` with all eight own checks passing:
@@ -140,7 +140,7 @@ Open and weaknesses:
 - the ECO router's retry after `DRT-1231` (a pin without an access point) opens the named pin's
   net and routes again. It ran for the first time in a chain in r28: the first attempt stopped
   on one scan-enable pin, the second, with that net opened, on two more; each attempt is a full
-  ECO route of about an hour, so a large ECO cannot finish this way within a session;
+  ECO route of about an hour, so a large ECO takes hours this way;
 - the block is about 2.5 times the first plan's estimate of 49,000 cells (121,637 routed in r27),
   so the outline is larger than the first plan's 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
