@@ -122,9 +122,9 @@ response has arrived. A packet that reaches an instance while it sends a respons
 request for an instance that is still serving one, is dropped and sets ``RING_STATUS.overrun``.
 A request in flight at a ring reset gets no response, so the controller needs a timeout.
 A read of a core register takes 5 ``ring_clk`` cycles from the capture of the request's last byte
-to the launch of the response's first byte at the target, plus two cycles for each instance
-between the target and the controller. A map read waits for the map store and takes longer,
-by one ring cycle for every 10 ns that the store keeps it waiting.
+to the launch of the response's first byte at the target when no other byte arrives in between,
+plus two cycles for each instance between the target and the controller. A map read waits for
+the map store and takes longer, by one ring cycle for every 10 ns that the store keeps it waiting.
 
 Resets
 ------

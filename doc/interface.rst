@@ -79,8 +79,8 @@ Command Meaning
 0xFF    response to an unknown command, data is zero
 ======= ============================================================
 
-A request with a nonzero hop count is forwarded with the hop count less one. A request with a
-zero hop count is taken by this block and replaced by its response, which carries hop count 0
+Every packet whose command has bit 7 clear is a request. A request with a nonzero hop count is
+forwarded with the hop count less one. A request with a zero hop count is taken by this block and replaced by its response, which carries hop count 0
 and the request's address. A response (command bit 7 set) is forwarded unchanged. Forwarded
 bytes leave ``ring_out`` exactly two ``ring_clk`` cycles after they arrive. A packet whose strobe
 falls before its eighth byte is discarded (a forwarded one is cut short at the same byte).
@@ -91,13 +91,16 @@ time. A packet that arrives while a response is being sent, or a request for thi
 its previous request is still being served, is dropped and sets ``RING_STATUS.overrun``.
 
 A read of a core register takes 5 ``ring_clk`` cycles from the edge that captures the request's
-last byte to the response's first byte, and a map read longer when the map is busy (33 cycles
-when the map answers after 300 core cycles). Error and unknown-command responses echo the
-address and carry zero data. ``ring_out_data`` is zero while ``ring_out_strobe`` is low.
+last byte to the response's first byte when no other byte arrives in between, and a map read
+longer when the map is busy (33 cycles when the map answers after 300 core cycles). Error and
+unknown-command responses echo the address and carry zero data. ``ring_out_data`` is zero while ``ring_out_strobe`` is low.
 
-A packet whose first byte arrives while a response is leaving is dropped. A packet that arrives
-before a response starts is forwarded first, and the response waits. A fragment of only the hop
-byte is not forwarded. A second request sets ``overrun`` once its eighth byte has arrived.
+A response starts only at an edge at which no byte arrives and none is passing through, so a
+packet that arrives first, forwarded or dropped, delays it. A packet whose first
+byte is captured at one of the eight edges after the one that launches a response's first byte
+is dropped and sets ``overrun``, even when its strobe falls before its eighth byte. A fragment
+of only the hop byte is not forwarded. A second request sets ``overrun`` once its eighth byte has
+arrived.
 
 Ring resets
 ~~~~~~~~~~~
@@ -116,6 +119,7 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of unlisted addresses return zero, and writes to them are
+acknowledged and have no effect. Writes to RO registers and to snapshot and map addresses are
 acknowledged and have no effect. Where a status bit is set and cleared at the same edge, the set
 wins. Snapshot registers return to zero on a core reset. Reserved bits read zero. All core registers return to their
 reset values on a core reset. RW1C bits are cleared by writing one.
@@ -144,7 +148,8 @@ Address Register         Type Reset       Fields
                                           reads zero
 0x0004  STATUS           RW1C 0           0 ``rx_early``, 1 ``rx_no_basis``, 2 ``basis_no_rx``;
                                           a basis tag that differs from the receive tag in
-                                          the same cycle sets bits 1 and 2
+                                          the same cycle sets bits 1 and 2, unless the
+                                          receive sample is dropped
 0x0005  RLS_CFG          RW   8           3:0 ``m``, forgetting factor 1 - 2^-m (below 2 acts as 2)
 0x0006  NLMS_CFG         RW   4           3:0 ``mu``, step exponent
 0x0007  CORR_WINDOW      RW   2048        11:0 window length in samples; bits 11:0 of a write

@@ -23,8 +23,8 @@ Rules settled in the model
 
 The specification leaves a few points open, and the model settles them as follows.
 
-* A write to ``CTRL``, ``CORR_WINDOW``, ``CORR_SPAN`` or ``CORR_SHIFT`` restarts the sweeps even
-  when it leaves the value unchanged.
+* A write to ``CORR_WINDOW``, ``CORR_SPAN`` or ``CORR_SHIFT`` restarts the sweeps even when it
+  leaves the value unchanged, and a write to ``CTRL`` only when it changes ``corr_source``.
 * A coarse tap counts as changed when the delay or term that a sample latches differs from the
   one latched by the previous sample of its branch.
 * ``CORR_WINDOW`` clips bits 11:0 of the written word.
@@ -36,8 +36,8 @@ The specification leaves a few points open, and the model settles them as follow
 * An invalid fine position holds lag 0, the own term, score 0, age 0 and a zero coefficient.
   Every position is invalid after a core reset.
 * A snapshot holds the tap set, scores and coefficients used by the branch's last sample.
-* A basis word whose tag differs from that of the receive sample in the same cycle sets both
-  ``rx_no_basis`` and ``basis_no_rx``.
+* A basis word whose tag differs from that of the accepted receive sample in the same cycle sets
+  both ``rx_no_basis`` and ``basis_no_rx``.
 * The map readback latch is one register for both branches. An odd address returns the cross
   half of the latch, whatever lag it names, and the latch is cleared by a core reset.
 * The map contents survive a core reset.

@@ -71,9 +71,10 @@ A receive sample whose sampling edge is less than 8 cycles after that of the las
 sample is dropped without an output, and sets the sticky status bit ``rx_early``. After a core
 reset there is no previous sample. An accepted
 sample whose basis sample is missing (``basis_valid`` low, or ``basis_tag`` different from
-``rx_tag``) is processed with both terms zero and sets ``rx_no_basis``. A basis sample without a
-receive sample of the same tag in the same cycle is ignored and sets ``basis_no_rx``. A dropped
-sample's basis is ignored without a status bit.
+``rx_tag``) is processed with both terms zero, which is also its word in the basis history, and
+sets ``rx_no_basis``. A basis sample without a receive sample of the same tag in the same cycle
+is ignored and sets ``basis_no_rx``. A basis word in the cycle of a dropped sample is ignored
+without a status bit, whatever its tag.
 
 Every accepted receive sample gives exactly one output, 16 cycles later: if ``rx_valid`` is
 captured at edge t, ``cancel_valid`` is launched high by edge t + 16, for one cycle, with the
