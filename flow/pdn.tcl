@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # chip grid: 50 um bump pitch per rail, so M8 and M9 pairs repeat every 50 um with the rails 25 um apart
-# M8 and M9 lines may be at most 2 um wide, so each strap is a pair of 1.6 um lines 4 um apart, and a
+# M8 and M9 lines may be at most 2 um wide, so each strap is a pair of 1.6 um lines 5.6 um apart, and a
 # bump pad lands on the four crossings of its site; one line gave 5.35% of VDD drop in run r14.
 # pdngen leaves out a third line between the two, and a second line 2 um from the first
 set bump_pitch 50.0
