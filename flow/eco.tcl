@@ -140,14 +140,13 @@ foreach net [$block getNets] {
 # The resizer gives every net that it touches, trials that it undoes included, its own placement estimate
 # in place of the extracted parasitics, and with those it read 10.0 ps of hold at FF in r27 where a fresh
 # session on the same database and SPEF read 7.6 ps (a flop-to-inverter net: 0.6 fF of estimated wire
-# against next to none extracted). So after each repair the extracted parasitics are read again, the
-# margins are judged on them. The resizer re-estimates those nets again as soon as it looks at them, so
-# a repeat at the same margin sees the same 10 ps and changes nothing (seen in a trial on r27's database);
-# the margin given to the resizer is therefore raised by what the extracted reading falls short, round by
-# round, until the extracted reading holds the 10 ps.
+# against next to none extracted). So after each repair the extracted parasitics are read again and the
+# margins are judged on them. An endpoint that falls short there gets the shortfall as extra hold
+# uncertainty on its capture clock pin for the next round, so that only the short endpoints are repaired
+# again; a raise of the resizer's margin for every endpoint opened 6,921 nets in r28.
 set eco_hold_margin 10.0
-set repair_hold_margin $eco_hold_margin
 set eco_rounds 4
+set hold_extra {}
 set eco_log [open $build_dir/reports/eco_rounds.txt w]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_dont_use [get_lib_cells $dont_use_slvt]
@@ -157,19 +156,60 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_dont_use $dont_use_slvt
   set hold_cells [get_lib_cells $hold_delay_cells]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
   set_dont_use $hold_cells
   set estimated [list [worst_slack -corner $setup_corner -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]]
+
+  # judged on the extracted parasitics and the constraints alone
   read_spef $build_dir/route.spef
+  foreach clock_pin [dict keys $hold_extra] {
+    unset_clock_uncertainty -hold [get_pins $clock_pin]
+  }
   set extracted [list [worst_slack -corner $setup_corner -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]]
-  set line [format "round %d, hold margin %.1f ps: setup SS / hold SS / hold FF %.1f / %.1f / %.1f ps on the resizer's parasitics, %.1f / %.1f / %.1f ps on the extracted ones" \
-    $round $repair_hold_margin {*}$estimated {*}$extracted]
+
+  # short endpoints and their capture clock pins
+  # path ends are read out before any constraint changes, since a change frees them
+  set short {}
+  set short_end {}
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$eco_hold_margin - 0.5}] \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set clock_path [$path_end target_clk_path]
+      if {$clock_path eq "NULL"} continue
+      set clock_pin [get_full_name [$clock_path pin]]
+      set shortfall [expr {$eco_hold_margin - [sta::time_sta_ui [$path_end slack]]}]
+      if {![dict exists $short $clock_pin] || [dict get $short $clock_pin] < $shortfall} {
+        dict set short $clock_pin $shortfall
+        dict set short_end $clock_pin [get_full_name [[$path_end vertex] pin]]
+      }
+    }
+  }
+  set line [format "round %d: setup SS / hold SS / hold FF %.1f / %.1f / %.1f ps on the resizer's parasitics, %.1f / %.1f / %.1f ps on the extracted ones, %d capture pins short of %.1f ps, %d with extra uncertainty" \
+    $round {*}$estimated {*}$extracted [dict size $short] $eco_hold_margin [dict size $hold_extra]]
   puts $eco_log $line
   flush $eco_log
   puts "eco: $line"
   lassign $extracted setup hold_ss hold_ff
   if {$setup >= 0 && min($hold_ss, $hold_ff) >= $eco_hold_margin - 0.5} break
-  set repair_hold_margin [expr {min(20.0, $repair_hold_margin + $eco_hold_margin - min($hold_ss, $hold_ff))}]
+  if {$round == $eco_rounds} break
+
+  # the clock's own hold uncertainty, read off one capture pin, since a pin's uncertainty replaces it
+  if {![dict size $short]} break
+  set probe [lindex [dict keys $short] 0]
+  set probe_vertex [dict get $short_end $probe]
+  set slack_clock [get_property [get_pins $probe_vertex] slack_min]
+  set_clock_uncertainty -hold 0 [get_pins $probe]
+  set clock_hold_uncertainty [expr {[get_property [get_pins $probe_vertex] slack_min] - $slack_clock}]
+  unset_clock_uncertainty -hold [get_pins $probe]
+
+  dict for {clock_pin shortfall} $short {
+    set extra [expr {$shortfall + ([dict exists $hold_extra $clock_pin] ? [dict get $hold_extra $clock_pin] : 0.0)}]
+    dict set hold_extra $clock_pin $extra
+  }
+  dict for {clock_pin extra} $hold_extra {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $extra}] [get_pins $clock_pin]
+  }
+  puts "eco: clock hold uncertainty $clock_hold_uncertainty ps, extra on [dict size $hold_extra] capture pins"
 }
 close $eco_log
 report_timing_stage eco_repaired
@@ -205,6 +245,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# scan-enable nets
+# every DRT-1231 stop of the ECO router so far (r23, and three pins in r28) was at a flop's scan enable on
+# a kept net that a repair pass ripped up, and each stop costs an attempt of about an hour, so every
+# scan-enable net is opened as well and gets its pin access in the router's first pass
+set scan_nets 0
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]] && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr scan_nets
+  }
+}
+puts "eco: $scan_nets scan-enable nets opened as well"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
