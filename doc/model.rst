@@ -127,6 +127,7 @@ protocol     5,276   271       -3.4    -27.7          -25.1
 rls          7,600   382       -25.3   -27.2          -54.5
 registers    2,048   111       -28.0   -30.9          -35.0
 powerup      2,270   117       -28.4   -29.3          -31.5
+snapshot     4,522   229       -24.6   -24.6          -30.3
 ============ ======= ========= ======= ============== ==============
 
 The runs that move the tap sets on purpose cancel less. The tapset run keeps moving the coarse
@@ -143,5 +144,5 @@ packet that arrives while a response is being sent is not tried. A write cut sho
 reset is made to ``PICK_THRESHOLD`` or ``NLMS_CFG`` and then written again, so that the later
 samples do not depend on whether it was performed. The vectors never read a map word that a
 window may have written within 200 cycles of a core reset, never write ``PICK_THRESHOLD``
-between ``s_end`` and ``s_end + 2``, and never take a snapshot between sample ``s_end + 255``
-and the sample that loads a pick.
+between ``s_end`` and ``s_end + 2``. A snapshot lands under streaming samples only while NLMS and
+RLS are off, because the model cannot tell which coefficient commits the landing edge has seen.

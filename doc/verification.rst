@@ -155,6 +155,9 @@ Run            Content
                and map readback pairs
 ``powerup``    samples from the first accepted edge after power-up against unwritten SRAM
                contents, delays up to 255 and a span at the top of the range
+``snapshot``   branch-0 snapshots around two picks that move taps: one in the pause after sample
+               ``s_end + 255``, one after the load, and one landing under streaming samples in
+               the last slot before ``s_end + 256`` with NLMS and RLS off
 ============== ===================================================================================
 
 Review coverage

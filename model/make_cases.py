@@ -164,16 +164,16 @@ class Run:
             self.check_threshold()
         if address == 0x0003:
             for b, branch in enumerate(self.model.branches):
-                # keep clears away from a pending pick and snapshots away from the sample that loads it
+                # keep clears away from a pending pick
                 if data >> (2 + b) & 1:
                     assert branch.load is None and branch.pick_due is None
-                if data >> (4 + b) & 1:
-                    assert branch.load is None or branch.load[0] != branch.count
         self.model.write(address, data)
 
     def landing(self, address, data, offset):
-        # a snapshot copies at the landing edge itself, which a sample-level model can't place
-        assert self.landing_due is None and (address != 0x0003 or data & 0x30 == 0)
+        # A snapshot copies at the landing edge itself, which a sample-level model can place only
+        # while both filters hold their coefficients.
+        filters_off = self.model.config.ctrl & 0xC == 0
+        assert self.landing_due is None and (address != 0x0003 or data & 0x30 == 0 or filters_off)
         self.landing_due = dict(address=address, data=data, offset=offset)
 
     def place_landing(self, due):
@@ -695,6 +695,70 @@ def picker(run):
     run.read(0x000C)
 
 
+def snapshot(run):
+    period = 256 * -(-16 // run.model.lags)
+    fine_paths = [(19, 0, gain(0.20, 0.0)), (22, 1, gain(0.0, 0.19)), (25, 0, gain(-0.18, 0.0)),
+                  (17, 1, gain(0.12, 0.12)), (27, 0, gain(0.0, -0.17)), (26, 1, gain(0.16, 0.0)),
+                  (20, 1, gain(-0.11, 0.11)), (16, 0, gain(0.0, 0.11))]
+    paths = [
+        [(2, 0, gain(0.10, -0.03)), (30, 0, gain(0.12, 0.09))] + fine_paths,
+        [(1, 0, gain(0.25, 0.10)), (24, 0, gain(0.12, -0.08)), (19, 1, gain(0.09, 0.09))],
+    ]
+    stimulus = Stimulus(23, paths, taps=(1, 16, 1), period=period)
+    branch = run.model.branches[0]
+    run.pattern_position = 0
+    coarse_taps(run, 0, [(2, 0), (3, 0), (30, 0), (31, 0)])
+    run.write(0x0002, 0xC)
+    run.write(0x0007, 256)
+    run.write(0x0009, 17)
+    run.write(0x0008, span(16, 16))
+    advance(run, stimulus, 64)
+    run.write(0x0002, 0xE)
+    run.write(0x0008, span(16, 16))
+
+    def to_load(before):
+        while branch.load is None:
+            advance(run, stimulus, branch.count + 1)
+        advance(run, stimulus, branch.load[0] - before)
+
+    def changed(old):
+        return [k for k in range(8) if held(run, 0)[k] != old[k]]
+
+    def moving():
+        return [k for k in range(8) if branch.taps[k] != branch.load[1][k]]
+
+    # first pick, then NLMS adapts the new taps for a sweep
+    to_load(0)
+    advance(run, stimulus, branch.count + 1)
+    first = held(run, 0)
+    assert all(first)
+
+    # a coarse delay next to held lags changes their positions, and a snapshot in the pause
+    # after sample s_end + 255 shows the set and coefficients that sample used
+    run.write(0x0013, 22 | (1 << 8))
+    to_load(0)
+    assert any(branch.fine[k] != ZERO for k in moving())
+    run.snapshot_fine(0)
+    advance(run, stimulus, branch.count + 1)
+    second = held(run, 0)
+    assert changed(first)
+    run.snapshot_fine(0)
+
+    # with NLMS and RLS off, a snapshot lands under streaming samples in the last slot before
+    # the load
+    run.write(0x0002, 0x2)
+    run.write(0x0013, 27)
+    to_load(1)
+    assert any(branch.fine[k] != ZERO for k in moving())
+    run.traffic(stimulus, [0])
+    run.landing(0x0003, 0x10, 7)
+    run.traffic(stimulus, [1, 0])
+    for address in range(0x40, 0x60):
+        run.read(address)
+    assert changed(second)
+    run.snapshot_fine(0)
+
+
 def resets(run):
     paths = [
         [(0, 0, gain(0.30, 0.10)), (3, 1, gain(-0.12, 0.15)), (10, 0, gain(0.08, -0.06))],
@@ -1016,6 +1080,7 @@ RUNS = [
     ('rls', rls),
     ('registers', registers),
     ('powerup', powerup),
+    ('snapshot', snapshot),
 ]
 
 

@@ -412,6 +412,9 @@ module pimc #(
   logic                  map_read_acknowledge;
   logic [63:0]           map_read_data;
   logic [1:0]            pick_done;
+  logic [1:0][7:0][7:0]  snap_fine_lag;
+  logic [1:0][7:0]       snap_fine_term;
+  logic [1:0][7:0]       snap_fine_valid;
   logic [1:0][7:0][31:0] snap_fine_score;
   logic [1:0][7:0][1:0]  snap_fine_age;
 
@@ -495,6 +498,9 @@ module pimc #(
     .fine_generation         (fine_generation),
     .fine_new                (fine_new),
     .pick_done               (pick_done),
+    .snap_fine_lag           (snap_fine_lag),
+    .snap_fine_term          (snap_fine_term),
+    .snap_fine_valid         (snap_fine_valid),
     .snap_fine_score         (snap_fine_score),
     .snap_fine_age           (snap_fine_age)
   );
@@ -545,9 +551,9 @@ module pimc #(
     .snap_fine_coef       (snap_fine_coef),
     .snap_fine_score      (snap_fine_score),
     .snap_fine_age        (snap_fine_age),
-    .fine_lag             (fine_lag),
-    .fine_term            (fine_term),
-    .fine_valid           (fine_valid),
+    .snap_fine_lag        (snap_fine_lag),
+    .snap_fine_term       (snap_fine_term),
+    .snap_fine_valid      (snap_fine_valid),
     .map_read_request     (map_read_request),
     .map_read_branch      (map_read_branch),
     .map_read_lag         (map_read_lag),

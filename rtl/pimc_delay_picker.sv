@@ -34,6 +34,9 @@ module pimc_delay_picker (
   output logic [1:0][7:0]       fine_new,
 
   output logic [1:0]            pick_done,
+  output logic [1:0][7:0][7:0]  snap_fine_lag,
+  output logic [1:0][7:0]       snap_fine_term,
+  output logic [1:0][7:0]       snap_fine_valid,
   output logic [1:0][7:0][31:0] snap_fine_score,
   output logic [1:0][7:0][1:0]  snap_fine_age
 );
@@ -73,6 +76,8 @@ module pimc_delay_picker (
   logic [7:0]            evaluation_zero [2];
 
   logic [1:0]            apply;
+  logic [1:0]            load_waiting;
+  logic [1:0]            held_load;
   logic [1:0]            engine_start;
   logic [1:0]            engine_finish;
 
@@ -94,6 +99,8 @@ module pimc_delay_picker (
     assign evaluate = sample_here & (state == BRANCH_EVALUATE) & (count_next == 8'd2);
     assign apply[b] = sample_here & (state == BRANCH_LOADING) & (count_next == 8'd255);
     assign queued[b] = state == BRANCH_QUEUED;
+    assign load_waiting[b] = load_taken;
+    assign held_load[b] = sample_here & load_taken;
     assign engine_finish[b] = (engine_state == ENGINE_ASSIGN) & (engine_index == 3'd7) & (engine_branch == 1'(b));
 
     always_ff @(posedge clk) begin
@@ -144,7 +151,7 @@ module pimc_delay_picker (
         end
 
         // a clear after the evaluation also clears the scores that the load brings
-        if (apply[b]) begin
+        if (held_load[b]) begin
           scores_cleared[b] <= clear_since_evaluation | sample_clear_scores;
         end else if (sample_here & sample_clear_scores) begin
           scores_cleared[b] <= 1'b1;
@@ -632,8 +639,10 @@ module pimc_delay_picker (
     assign pending_age[b] = age_bits;
   end
 
-  // load at edge 1 of sample s_end + 255
+  // The datapath takes the new set from pending at sample s_end + 256, and the held registers
+  // load one edge later, so that a snapshot before that sample still shows the set in use.
   for (genvar b = 0; b < 2; b++) begin : g_held
+    logic       generation_clk;
     logic       held_clk;
     logic [7:0] changed;
 
@@ -645,9 +654,36 @@ module pimc_delay_picker (
       end
     end
 
-    pimc_clock_gate u_held_gate (
+    // generation at edge 1 of sample s_end + 255
+    pimc_clock_gate u_generation_gate (
       .clk       (clk),
       .enable    (apply[b] | rst),
+      .scan_en   (scan_en),
+      .gated_clk (generation_clk)
+    );
+
+    logic [7:0] new_positions;
+    logic [7:0] generation;
+
+    always_ff @(posedge generation_clk) begin
+      if (rst) begin
+        new_positions <= '0;
+        generation <= '0;
+      end else begin
+        new_positions <= changed;
+        if (changed != 8'd0) begin
+          generation <= generation + 8'd1;
+        end
+      end
+    end
+
+    assign fine_new[b] = new_positions;
+    assign fine_generation[b] = generation;
+
+    // held set at edge 1 of sample s_end + 256
+    pimc_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (held_load[b] | rst),
       .scan_en   (scan_en),
       .gated_clk (held_clk)
     );
@@ -657,20 +693,12 @@ module pimc_delay_picker (
     logic [7:0]       term;
     logic [7:0][31:0] score;
     logic [7:0][1:0]  age;
-    logic [7:0]       new_positions;
-    logic [7:0]       generation;
 
     always_ff @(posedge held_clk) begin
       if (rst) begin
         valid <= '0;
-        new_positions <= '0;
-        generation <= '0;
       end else begin
         valid <= pending_valid[b];
-        new_positions <= changed;
-        if (changed != 8'd0) begin
-          generation <= generation + 8'd1;
-        end
       end
     end
 
@@ -686,14 +714,24 @@ module pimc_delay_picker (
     assign held_term[b] = term;
     assign held_score[b] = score;
     assign held_age[b] = age;
-    assign fine_valid[b] = valid;
-    assign fine_new[b] = new_positions;
-    assign fine_generation[b] = generation;
+
+    // set seen by the datapath
+    logic [7:0]      datapath_valid;
+    logic [7:0][7:0] datapath_lag;
+    logic [7:0]      datapath_term;
+
+    assign datapath_valid = load_waiting[b] ? pending_valid[b] : valid;
+    assign datapath_lag = load_waiting[b] ? pending_lag[b] : lag;
+    assign datapath_term = load_waiting[b] ? pending_term[b] : term;
+    assign fine_valid[b] = datapath_valid;
 
     // an invalid position reads as zero
     for (genvar p = 0; p < 8; p++) begin : g_output
-      assign fine_lag[b][p] = valid[p] ? lag[p] : 8'd0;
-      assign fine_term[b][p] = valid[p] & term[p];
+      assign fine_lag[b][p] = datapath_valid[p] ? datapath_lag[p] : 8'd0;
+      assign fine_term[b][p] = datapath_valid[p] & datapath_term[p];
+      assign snap_fine_valid[b][p] = valid[p];
+      assign snap_fine_lag[b][p] = valid[p] ? lag[p] : 8'd0;
+      assign snap_fine_term[b][p] = valid[p] & term[p];
       assign snap_fine_score[b][p] = (valid[p] & ~scores_cleared[b]) ? score[p] : 32'd0;
       assign snap_fine_age[b][p] = valid[p] ? age[p] : 2'd0;
     end

@@ -47,9 +47,9 @@ module pimc_regs #(
   input  logic [1:0][7:0][47:0]  snap_fine_coef,
   input  logic [1:0][7:0][31:0]  snap_fine_score,
   input  logic [1:0][7:0][1:0]   snap_fine_age,
-  input  logic [1:0][7:0][7:0]   fine_lag,
-  input  logic [1:0][7:0]        fine_term,
-  input  logic [1:0][7:0]        fine_valid,
+  input  logic [1:0][7:0][7:0]   snap_fine_lag,
+  input  logic [1:0][7:0]        snap_fine_term,
+  input  logic [1:0][7:0]        snap_fine_valid,
 
   // map readback
   output logic                   map_read_request,
@@ -414,9 +414,9 @@ module pimc_regs #(
         fine <= snap_fine_coef[b];
         score <= snap_fine_score[b];
         age <= snap_fine_age[b];
-        lag <= fine_lag[b];
-        term <= fine_term[b];
-        valid <= fine_valid[b];
+        lag <= snap_fine_lag[b];
+        term <= snap_fine_term[b];
+        valid <= snap_fine_valid[b];
       end
     end
 
