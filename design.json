@@ -45,7 +45,8 @@
       "+test=protocol",
       "+test=rls",
       "+test=registers",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=raw_pick"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,7 +153,8 @@ Address Register         Type Reset       Fields
                                           written as 1, and lags past 255 are not swept
 0x0009  CORR_SHIFT       RW   20          4:0 energy shift h
 0x000A  PICK_THRESHOLD   RW   16          15:0 coefficient magnitude below which an aged held
-                                          tap loses its score
+                                          tap loses its score, except inside the span of a
+                                          sweep on the raw signal
 0x000B  SWEEPS           RO   0           15:0 sweeps completed, branch 0; 31:16 branch 1
                                           (each count wraps at 16 bits); a sweep counts
                                           when its last map word is written

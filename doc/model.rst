@@ -6,8 +6,9 @@ arithmetic. It implements the rules of the specification and the interface manua
 protocol and its status bits, the fill counts, both filter sums with their rounding and
 saturation, the NLMS update with the n + 2 rule and fine generations, the RLS update with its
 reciprocal, P bound, restarts and coarse generations, the correlator with its windows, delay
-line, energies and sweep ends, the delay picker with held scores and ages, the register map with
-snapshots, counters, map readback and ``RING_STATUS.overrun``, and the core reset. It has no
+line, energies and sweep ends, the delay picker with held scores, ages and the map scores of held
+taps after a raw sweep, the register map with snapshots, counters, map readback and
+``RING_STATUS.overrun``, and the core reset. It has no
 notion of cycles beyond the 8-cycle rule for ``rx_early`` and the outputs lost to a core reset.
 The window size is the constant ``CORR_LAGS`` in ``pimc_model.py``, 4 like the RTL default, and
 ``Pimc(lags=N)`` builds the model for another size.
@@ -56,8 +57,9 @@ complex gains, plus noise at about -70 dBFS. The files are regenerated bit for b
     python3 model/make_cases.py --out tests/cases
 
 The script checks the scenario of each run as it builds it (for example, that the picker run
-keeps all eight converged taps and that a new path replaces only the weakest), and stops with
-an assertion if a run no longer shows what it is meant to. The files are built at the model's
+keeps all eight converged taps, that a new path replaces only the weakest, and that the raw_pick
+run keeps a held tap whose raw map energy has risen above its score), and stops with an
+assertion if a run no longer shows what it is meant to. The files are built at the model's
 ``CORR_LAGS`` and hold only for an RTL with the same default, because the testbench cannot set
 the parameter. ``--lags N`` builds the same runs for any other size from 4 to 12. Spans that
 stand for a number of windows are set in windows, so the runs keep their length at any size,
@@ -117,13 +119,14 @@ last 1,024 outputs of the run.
 Run          Samples File (kB) Receive Residual first Residual last
 ============ ======= ========= ======= ============== ==============
 workload     8,000   402       -23.2   -27.0          -49.0
-spacing      3,012   154       -25.0   -26.8          -41.7
+spacing      3,012   154       -25.0   -26.8          -42.1
 tapset       7,515   379       -25.7   -25.4          -26.2
 correlator   5,544   281       -26.7   -29.8          -47.3
 span         24,008  1,207     -27.1   -28.2          -45.2
 picker       11,350  572       -24.6   -24.2          -30.6
+raw_pick     13,828  693       -27.7   -29.6          -38.5
 resets       4,868   246       -26.9   -30.2          -32.7
-protocol     5,276   271       -3.4    -27.7          -25.1
+protocol     5,276   271       -3.4    -27.7          -24.8
 rls          7,600   382       -25.3   -27.2          -54.5
 registers    2,048   111       -28.0   -30.9          -35.0
 powerup      2,270   117       -28.4   -29.3          -31.5

@@ -342,10 +342,13 @@ Delay picker
 
 When a sweep of branch b completes with ``CTRL.picker_enable`` set, the picker chooses the
 branch's next fine tap set from the sweep's map and the taps that it holds. Each held tap keeps
-a score (the energy that it was loaded with) and an age (picks survived since it was loaded,
-saturating at 3). A converged tap no longer correlates with the residual, so a plain top eight
-of the new map would drop it every other sweep. Held taps therefore compete with the new map
-entries on their scores.
+a score (the score that it was last ranked on, at first its energy in the map) and an age (picks
+survived since it was loaded, saturating at 3). A converged tap no longer correlates with the
+residual, so a plain top eight of the new map would drop it every other sweep. Held taps
+therefore compete with the new map entries on their scores. Cancellation does not change the
+raw receive signal, so after a sweep with ``CTRL.corr_source`` clear a held tap inside the span
+competes on its energy in the sweep's map instead. A sweep runs on one source throughout,
+because a change of ``corr_source`` restarts it, and a later change does not alter the pick.
 
 The pick is evaluated with the state at the sampling edge of sample ``s_end + 2``: the coarse
 delays latched by that sample, the held scores and ages, ``PICK_THRESHOLD``, and
@@ -356,24 +359,26 @@ does not cancel a pick already due.
 
 1. A held tap whose lag lies within two samples of any coarse delay (``|L - D_k| <= 2``, either
    term) is released.
-2. A held tap of age 2 or more whose coefficient is small, with both ``|f16.re|`` and
-   ``|f16.im|`` below ``PICK_THRESHOLD``, has its score set to zero. The other held taps keep
-   theirs.
+2. After a sweep on the raw receive signal, a held tap whose lag lies in the span takes its
+   energy in the sweep's map as its score. Otherwise a held tap of age 2 or more whose
+   coefficient is small, with both ``|f16.re|`` and ``|f16.im|`` below ``PICK_THRESHOLD``, has
+   its score set to zero, and the other held taps keep theirs.
 3. The map entries are every lag of the span with each term, scored by their energy, except
    lags within two samples of a coarse delay and pairs equal to a held tap's lag and term.
 4. Held taps and map entries are ranked by score, highest first. Ties go to the held tap, then
    to the lower lag, then to the own term. The first eight are kept (fewer if there are fewer
    candidates).
-5. Kept held taps keep their position, coefficient and score, and their age grows by one.
-   Held taps that were not kept are released. New pairs fill the free positions in rank order,
-   lowest position first, with a zero coefficient, their energy as score and age 0. Positions
-   left over are invalid.
+5. Kept held taps keep their position and coefficient, take the score that they were ranked
+   on, and their age grows by one. Held taps that were not kept are released. New pairs fill
+   the free positions in rank order, lowest position first, with a zero coefficient, their
+   energy as score and age 0. Positions left over are invalid.
 
 The new set takes effect at the sampling edge of sample ``s_end + 256`` of the branch. Before
 then the picker has time for both branches' picks and for its map reads to wait behind
 correlator writes. If the set differs from the old one in any position's lag, term or valid
 bit, the fine generation changes. ``COMMAND.clear_scores`` sets every held score of the branch
 to zero at the branch's next sampling edge, so that the next pick is made afresh from the map.
+A held tap that step 2 scores from a raw sweep's map is ranked on that energy even after a clear.
 A clear that takes effect between samples ``s_end + 3`` and ``s_end + 256`` also clears the scores
 of the set waiting to be loaded. An invalid position holds lag 0, the own term, score 0, age 0 and
 a zero coefficient, and every position is invalid after a core reset.

@@ -143,6 +143,9 @@ Run            Content
                the span, held taps over three sweeps on the residual, a new path that replaces
                the weakest tap, a vanished path after aging, a coarse delay moved next to two
                held lags and cleared scores
+``raw_pick``   picks on the raw signal at one sample per branch every 16 cycles, run until a
+               converged held tap stays on a map energy that has risen above its score, then
+               512 samples more of that branch and its fine snapshot
 ``resets``     each reset alone in mid-traffic, a 5-cycle core reset, a long core reset with
                accesses inside it and its stretch, ring resets during writes and reads, core
                resets during pending accesses, and accesses right after each reset

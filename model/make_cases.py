@@ -695,6 +695,43 @@ def picker(run):
     run.read(0x000C)
 
 
+def raw_pick(run):
+    paths = []
+    for own_lag in (40, 44):
+        paths.append([(5, 0, gain(0.30, 0.10)), (6, 0, gain(-0.15, 0.12)), (20, 1, gain(0.12, -0.08)),
+                      (21, 1, gain(0.06, 0.05)), (own_lag, 0, gain(0.12, 0.04)),
+                      (47, 1, gain(-0.08, 0.06)), (55, 0, gain(0.05, -0.05)),
+                      (71, 1, gain(0.07, 0.02))])
+    stimulus = Stimulus(38, paths, amplitude=2500)
+    for b in range(2):
+        coarse_taps(run, b, [(5, 0), (6, 0), (20, 1), (21, 1)])
+    run.write(0x0006, 3)
+    run.write(0x0007, 256)
+    run.write(0x0008, span(30, 48))
+    run.write(0x0009, 16)
+
+    # run to a pick on the raw source that keeps a held tap scored below the weakest pair it keeps
+    kept = None
+    while kept is None:
+        assert len(run.samples) < 40000
+        before = [list(branch.taps) for branch in run.model.branches]
+        run.traffic(stimulus, alternate(2))
+        for event in [event for event in run.model.events if event[0] == 'pick']:
+            _, b, _, new_taps, retained = event
+            lowest = min((tap['score'] for tap in new_taps if tap is not None), default=0)
+            if any(before[b][k]['score'] < lowest for k in retained):
+                kept = b
+        run.model.events = [event for event in run.model.events if event[0] != 'pick']
+
+    # the kept tap goes on cancelling after the load
+    goal = run.model.branches[kept].count + 256 + 512
+    while run.model.branches[kept].count < goal:
+        run.traffic(stimulus, alternate(2))
+    run.snapshot_fine(kept)
+    run.read(0x000B)
+    run.read(0x000C)
+
+
 def resets(run):
     paths = [
         [(0, 0, gain(0.30, 0.10)), (3, 1, gain(-0.12, 0.15)), (10, 0, gain(0.08, -0.06))],
@@ -1011,6 +1048,7 @@ RUNS = [
     ('correlator', correlator),
     ('span', span_run),
     ('picker', picker),
+    ('raw_pick', raw_pick),
     ('resets', resets),
     ('protocol', protocol),
     ('rls', rls),

@@ -197,9 +197,10 @@ def near_coarse(lag, coarse_delays):
     return any(abs(lag - d) <= 2 for d in coarse_delays)
 
 
-def pick(held, span_lags, energies, coarse_delays, threshold, coefs):
+def pick(held, span_lags, energies, coarse_delays, threshold, coefs, raw=False):
     # held: FINE_TAPS entries of None or dict(lag, term, score, age)
     # energies: dict lag -> (own, cross); coefs: coefficients used by sample s_end
+    # raw: the sweep ran on the receive signal
     candidates = []
     kept_pairs = set()
     for position, tap in enumerate(held):
@@ -209,7 +210,9 @@ def pick(held, span_lags, energies, coarse_delays, threshold, coefs):
             continue
         score = tap['score']
         c16 = coef16(coefs[position])
-        if tap['age'] >= 2 and abs(c16[0]) < threshold and abs(c16[1]) < threshold:
+        if raw and tap['lag'] in energies:
+            score = energies[tap['lag']][tap['term']]
+        elif tap['age'] >= 2 and abs(c16[0]) < threshold and abs(c16[1]) < threshold:
             score = 0
         kept_pairs.add((tap['lag'], tap['term']))
         candidates.append((-score, 0, tap['lag'], tap['term'], position, score))
@@ -484,7 +487,8 @@ class Pimc:
             if branch.window == windows:
                 branch.window = 0
                 branch.sweep_end = dict(sample=i, lags=lags, energies=branch.sweep_energies,
-                                        coefs=list(branch.fine), threshold=cfg.pick_threshold)
+                                        coefs=list(branch.fine), threshold=cfg.pick_threshold,
+                                        raw=cfg.flag(0) == 0)
                 branch.sweep_energies = {}
                 branch.pick_due = i + 2
                 self.sweeps[b] = (self.sweeps[b] + 1) & 0xFFFF
@@ -497,7 +501,7 @@ class Pimc:
     def evaluate_pick(self, b, branch, cfg):
         sweep = branch.sweep_end
         new_taps, retained = pick(branch.taps, sweep['lags'], sweep['energies'], cfg.coarse_delay,
-                                  sweep['threshold'], sweep['coefs'])
+                                  sweep['threshold'], sweep['coefs'], sweep['raw'])
         branch.load = (sweep['sample'] + 256, new_taps, retained)
         self.events.append(('pick', b, sweep['sample'], new_taps, retained))
 
@@ -672,6 +676,15 @@ def self_test():
     # a coarse delay next to a held lag releases it
     fourth, retained = pick(second, lags, energies, [19, 200, 200, 200], 16, [(1 << 16, 0)] * 8)
     assert 7 not in retained and (fourth[7]["lag"], fourth[7]["term"]) == (10, 1)
+
+    # on the raw source a held tap competes on its energy in the map
+    energies[17] = (500, 0)
+    energies[30] = (100, 0)
+    fifth, retained = pick(second, lags + [30], energies, [200] * 4, 16, [(1 << 16, 0)] * 8)
+    assert [tap['lag'] for tap in fifth] == lags[:7] + [30]
+    sixth, retained = pick(second, lags + [30], energies, [200] * 4, 16, [(1 << 16, 0)] * 8, True)
+    assert [tap['lag'] for tap in sixth] == lags[:6] + [30, 17] and 6 not in retained
+    assert sixth[7]['score'] == 500 and sixth[7]['age'] == 2
 
     print('pimc model self-test passed')
 

@@ -475,6 +475,7 @@ module pimc #(
     .scan_en                 (scan_en),
     .sample_start            (sample_start),
     .sample_branch           (sample_branch),
+    .sample_corr_source      (sample_corr_source),
     .sample_picker_enable    (sample_picker_enable),
     .sample_clear_scores     (sample_clear_scores),
     .sample_coarse_delay     (sample_coarse_delay),

@@ -6,6 +6,7 @@ module pimc_delay_picker (
   // sample bundle
   input  logic                  sample_start,
   input  logic                  sample_branch,
+  input  logic                  sample_corr_source,
   input  logic                  sample_picker_enable,
   input  logic                  sample_clear_scores,
   input  logic [3:0][7:0]       sample_coarse_delay,
@@ -71,6 +72,7 @@ module pimc_delay_picker (
   logic [1:0]            scores_cleared;
   logic [3:0][7:0]       evaluation_coarse [2];
   logic [7:0]            evaluation_zero [2];
+  logic [1:0]            sweep_raw;
 
   logic [1:0]            apply;
   logic [1:0]            engine_start;
@@ -173,6 +175,9 @@ module pimc_delay_picker (
     end
 
     always_ff @(posedge clk) begin
+      if (sweep_last_start[b]) begin
+        sweep_raw[b] <= ~sample_corr_source;
+      end
       if (evaluate) begin
         evaluation_coarse[b] <= sample_coarse_delay;
         evaluation_zero[b] <= {8{scores_cleared[b] | sample_clear_scores}} | (fine_small_at_sweep_end[b] & aged);
@@ -192,6 +197,7 @@ module pimc_delay_picker (
   logic [7:0][1:0]  run_age;
   logic [3:0][7:0]  run_coarse;
   logic [7:0]       run_zero;
+  logic             run_raw;
 
   assign run_valid = held_valid[engine_branch];
   assign run_lag = held_lag[engine_branch];
@@ -200,6 +206,7 @@ module pimc_delay_picker (
   assign run_age = held_age[engine_branch];
   assign run_coarse = evaluation_coarse[engine_branch];
   assign run_zero = evaluation_zero[engine_branch];
+  assign run_raw = sweep_raw[engine_branch];
 
   // candidate
   logic [7:0]  issue_lag;
@@ -218,10 +225,13 @@ module pimc_delay_picker (
   logic        candidate_present;
   logic        candidate_near;
   logic        candidate_held_pair;
+  logic        map_term;
+  logic [2:0]  match_position;
 
   // held tap at the engine index, registered before its checks; the map's first word comes
   // two cycles after the last of them
   logic        held_pending;
+  logic        held_measured;
   logic        held_present;
   logic [31:0] held_candidate_score;
   logic [7:0]  held_candidate_lag;
@@ -236,9 +246,15 @@ module pimc_delay_picker (
     end
   end
 
+  // on the raw source a held tap inside the span is ranked on its map word instead of its score,
+  // because cancellation does not lower the raw energy of a converged tap
+  assign held_measured = run_raw
+                         & (run_lag[engine_index] >= sweep_span_start[engine_branch])
+                         & (run_lag[engine_index] <= sweep_span_end[engine_branch]);
+
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_HELD) begin
-      held_present <= run_valid[engine_index];
+      held_present <= run_valid[engine_index] & ~held_measured;
       held_candidate_score <= run_zero[engine_index] ? 32'd0 : run_score[engine_index];
       held_candidate_lag <= run_lag[engine_index];
       held_candidate_term <= run_term[engine_index];
@@ -252,7 +268,7 @@ module pimc_delay_picker (
     candidate_held = 1'b0;
     candidate_lag_select = candidate_lag;
     candidate_term = 1'b0;
-    candidate_position = held_candidate_position;
+    candidate_position = held_pending ? held_candidate_position : match_position;
     if (held_pending) begin
       candidate_present = held_present;
       candidate_score = held_candidate_score;
@@ -262,14 +278,18 @@ module pimc_delay_picker (
     end else if (pick_read_valid) begin
       candidate_present = 1'b1;
       candidate_score = pick_read_data[63:32];
+      candidate_held = run_raw & candidate_held_pair;
     end else if (cross_pending) begin
       candidate_present = 1'b1;
       candidate_score = pick_read_data[31:0];
+      candidate_held = run_raw & candidate_held_pair;
       candidate_term = 1'b1;
     end
   end
 
   // exclusion within two samples of a coarse delay, and of pairs already held
+  assign map_term = cross_pending & ~pick_read_valid;
+
   always_comb begin
     candidate_near = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -280,9 +300,11 @@ module pimc_delay_picker (
     end
 
     candidate_held_pair = 1'b0;
+    match_position = '0;
     for (int p = 0; p < 8; p++) begin
-      if (run_valid[p] && run_lag[p] == candidate_lag && run_term[p] == candidate_term) begin
+      if (run_valid[p] && run_lag[p] == candidate_lag && run_term[p] == map_term) begin
         candidate_held_pair = 1'b1;
+        match_position = 3'(p);
       end
     end
   end
