@@ -46,7 +46,8 @@
       "+test=rls",
       "+test=registers",
       "+test=powerup",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=raw_pick"
     ]
   },
   "spec": "doc/specification.rst",
