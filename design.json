@@ -45,7 +45,8 @@
       "+test=protocol",
       "+test=rls",
       "+test=registers",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=stalled"
     ]
   },
   "spec": "doc/specification.rst",

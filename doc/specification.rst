@@ -411,7 +411,11 @@ Core reset alone
 
 Ring reset alone
   The parser, the forwarder and ``ring_out`` are cleared, and the core runs on. A request in
-  flight is abandoned without a response.
+  flight is abandoned without a response. While ``clk`` is stopped or slow, the core can still
+  take the abandoned request from its synchronizer after the reset, and it then performs that
+  access whole and once. The ring side parses each packet into registers of its own and loads
+  the address and write data that the core captures only when it raises a request, so a packet
+  parsed after the reset never changes them.
 
 The handshake has one request line (ring to core) and one acknowledge line (core to ring).
 The ring side raises the request with the address and data held, the core performs the access

@@ -11,7 +11,8 @@ register value is bit exact.
 Testbench
 ---------
 
-``clk`` runs at the period given by ``+period_ns`` (0.941 ns in sign-off). ``ring_clk`` runs at
+``clk`` runs at the period given by ``+period_ns`` (0.941 ns in sign-off), except where a
+``ring_reset_stalled`` command stops it or changes its period. ``ring_clk`` runs at
 10 ns, starting 3.217 ns after time zero. That period is not a multiple of the core period, so the
 phase between the clocks moves through the whole cycle during a run. At power-up ``rst_n`` is low
 for the first eight core edges and ``ring_rst_n`` for the first three ring edges.
@@ -70,6 +71,18 @@ Command                                    Action and check
 ``core_reset_during KIND ADDR DATA LOW``   A request, with ``rst_n`` low for LOW core edges from
                                            the core edge after its last byte. The response may be
                                            the normal or the error one.
+``ring_reset_stalled A D P E L A2 D2 N R`` A write of D to A, with ``clk`` stopped (P = 0) once
+                                           E of its edges have followed the request edge, or
+                                           running at P ns from that write on. ``ring_rst_n`` is
+                                           then low
+                                           for L ring edges, and a write of D2 to A2 starts at the
+                                           second edge after the reset, of which only the first N
+                                           bytes are sent. A stopped ``clk`` restarts R ring edges
+                                           after that write's first byte. A running one returns to
+                                           its period after its next edge. A complete second write
+                                           must get the normal response, and otherwise no packet
+                                           may come. A must already hold D, because the first
+                                           write may be performed once or not at all.
 ``unknown CMD ADDR``                       A request with command byte CMD, hop count 0 and
                                            all-ones data. The response must be 0xFF with hop
                                            count 0, the address and zero data. CMD must be below
@@ -155,6 +168,11 @@ Run            Content
                and map readback pairs
 ``powerup``    samples from the first accepted edge after power-up against unwritten SRAM
                contents, delays up to 255 and a span at the top of the range
+``stalled``    ring resets while a write's request waits in the core's synchronizer, with ``clk``
+               stopped after the first or second edge past the request edge or running at 250 ns,
+               each followed by a discarded write to ``PICK_THRESHOLD``, and a complete write to
+               ``COMMAND`` with ``clk`` restarted between its address and data bytes while the
+               coefficients are converged, so that an unsent ``rls_restart`` would show
 ============== ===================================================================================
 
 Review coverage
@@ -225,8 +243,8 @@ payload case, which ``parse`` excludes, and the hold arm of the divider, whose c
 only on start, busy or reset, are unreachable by construction. The ring side's ``WAIT_ARM`` state
 is not reached at the specified clocks, because the core drops its acknowledge long before the
 ring side can accept another request. A core that leaves its reset stretch while the request is
-still high, and an access that finishes after its request has fallen, need a reset placed within
-a few cycles of a handshake edge, and no run places one there.
+still high needs a core reset placed within a few cycles of a handshake edge, and no run places
+one there. An access that finishes after its request has fallen is reached only in ``stalled``.
 
 Mutants
 -------

@@ -239,6 +239,16 @@ class Run:
         self.model.ring_reset()
         self.ring('ring_reset_during r %04x %08x %d %d' % (address, 0, delay, low))
 
+    def ring_reset_stalled(self, address, data, period, edges, low, next_address, next_data, count,
+                           restart):
+        # the abandoned write may be performed or not, so it must leave its register as it is
+        assert self.model.read(address) == data
+        self.model.ring_reset()
+        if count == 8:
+            self.apply_write(next_address, next_data)
+        self.ring('ring_reset_stalled %04x %08x %d %d %d %04x %08x %d %d' % (
+            address, data, period, edges, low, next_address, next_data, count, restart))
+
     def core_reset(self, offset, low):
         assert self.slack == 0 and offset >= 1
         last = self.last_edge + offset
@@ -883,6 +893,36 @@ def rls(run):
     run.read(0x0005)
 
 
+def stalled(run):
+    paths = [
+        [(0, 0, gain(0.30, -0.10)), (2, 1, gain(0.12, 0.08))],
+        [(1, 0, gain(-0.25, 0.15)), (3, 1, gain(0.10, -0.05))],
+    ]
+    stimulus = Stimulus(23, paths)
+    run.write(0x000A, 195)
+    run.read(0x0005)
+
+    # clk stopped with the request in the core's synchronizer, then a discarded packet
+    run.ring_reset_stalled(0x0005, 8, 0, 1, 2, 0x000A, 0x000000C3, 4, 7)
+    run.read(0x000A)
+    run.ring_reset_stalled(0x0005, 8, 0, 2, 4, 0x000A, 0x000000C3, 7, 9)
+    run.read(0x000A)
+
+    # clk at 250 ns, with the ring reset and the discarded packet between two of its edges
+    run.ring_reset_stalled(0x0005, 8, 250, 2, 3, 0x000A, 0x000000C3, 5, 0)
+    run.read(0x000A)
+    run.read(0x0005)
+
+    # clk restarted between the address and data bytes of a complete write to COMMAND, with the
+    # coefficients converged, so that a restart sent by nobody would show in the outputs
+    run.write(0x0005, 9)
+    run.traffic(stimulus, alternate(800))
+    run.ring_reset_stalled(0x0005, 9, 0, 2, 3, 0x0003, 0, 8, 4)
+    run.traffic(stimulus, alternate(200))
+    run.read(0x0005)
+    run.read(0x000A)
+
+
 def registers(run):
     stimulus = Stimulus(20, [[(0, 0, gain(0.3, 0.1)), (9, 1, gain(0.1, -0.1))],
                              [(1, 0, gain(0.2, -0.2)), (12, 0, gain(0.1, 0.1))]])
@@ -1016,6 +1056,7 @@ RUNS = [
     ('rls', rls),
     ('registers', registers),
     ('powerup', powerup),
+    ('stalled', stalled),
 ]
 
 

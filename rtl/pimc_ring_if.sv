@@ -138,13 +138,13 @@ module pimc_ring_if (
   logic        take_acknowledge;
   logic [2:0]  send_index;
   logic [7:0]  response_command;
-  logic [15:0] request_address;
-  logic        request_write;
-  logic [31:0] request_data;
+  logic [15:0] packet_address;
+  logic        packet_write;
+  logic [31:0] packet_data;
 
   assign serving = state != IDLE;
   assign accept = in_valid && in_position == 3'd7 && taking;
-  assign status_access = request_address == RING_STATUS_ADDRESS;
+  assign status_access = packet_address == RING_STATUS_ADDRESS;
   assign send_start = state == SEND_WAIT && !ring_in_strobe && !in_valid && !hold_valid;
   assign take_acknowledge = state == REQUEST && acknowledge_sync && !busy_sync;
 
@@ -162,10 +162,10 @@ module pimc_ring_if (
             response_command <= COMMAND_UNKNOWN;
           end else if (accept && status_access) begin
             state <= SEND_WAIT;
-            response_command <= request_write ? COMMAND_WRITE_RESPONSE : COMMAND_READ_RESPONSE;
+            response_command <= packet_write ? COMMAND_WRITE_RESPONSE : COMMAND_READ_RESPONSE;
           end else if (accept && busy_sync) begin
             state <= SEND_WAIT;
-            response_command <= request_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
+            response_command <= packet_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
           end else if (accept && armed) begin
             state <= REQUEST;
             request <= 1'b1;
@@ -176,7 +176,7 @@ module pimc_ring_if (
         WAIT_ARM: begin
           if (busy_sync) begin
             state <= SEND_WAIT;
-            response_command <= request_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
+            response_command <= packet_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
           end else if (armed) begin
             state <= REQUEST;
             request <= 1'b1;
@@ -186,11 +186,11 @@ module pimc_ring_if (
           if (busy_sync) begin
             state <= SEND_WAIT;
             request <= 1'b0;
-            response_command <= request_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
+            response_command <= packet_write ? COMMAND_WRITE_ERROR : COMMAND_READ_ERROR;
           end else if (acknowledge_sync) begin
             state <= SEND_WAIT;
             request <= 1'b0;
-            response_command <= request_write ? COMMAND_WRITE_RESPONSE : COMMAND_READ_RESPONSE;
+            response_command <= packet_write ? COMMAND_WRITE_RESPONSE : COMMAND_READ_RESPONSE;
           end
         end
         SEND_WAIT: begin
@@ -236,11 +236,9 @@ module pimc_ring_if (
   assign local_response = (state == IDLE && accept && (!command_known || status_access || busy_sync)) ||
                           ((state == WAIT_ARM || state == REQUEST) && busy_sync);
   assign response_load = local_response || take_acknowledge;
-  assign local_data = (state == IDLE && command_known && status_access && !request_write) ?
+  assign local_data = (state == IDLE && command_known && status_access && !packet_write) ?
                       {30'd0, busy_sync, overrun} : 32'd0;
 
-  // The payload has no reset. Clearing it at a ring reset could change the address under a
-  // request that the core has not captured yet.
   pimc_clock_gate u_packet_gate (
     .clk       (clk),
     .enable    (parse || response_load),
@@ -253,14 +251,14 @@ module pimc_ring_if (
       case (in_position)
         3'd1: begin
           command_known <= in_data == COMMAND_READ || in_data == COMMAND_WRITE;
-          request_write <= in_data == COMMAND_WRITE;
+          packet_write <= in_data == COMMAND_WRITE;
         end
-        3'd2: request_address[15:8] <= in_data;
-        3'd3: request_address[7:0] <= in_data;
-        3'd4: request_data[31:24] <= in_data;
-        3'd5: request_data[23:16] <= in_data;
-        3'd6: request_data[15:8] <= in_data;
-        3'd7: request_data[7:0] <= in_data;
+        3'd2: packet_address[15:8] <= in_data;
+        3'd3: packet_address[7:0] <= in_data;
+        3'd4: packet_data[31:24] <= in_data;
+        3'd5: packet_data[23:16] <= in_data;
+        3'd6: packet_data[15:8] <= in_data;
+        3'd7: packet_data[7:0] <= in_data;
         default: begin
         end
       endcase
@@ -272,9 +270,35 @@ module pimc_ring_if (
     end
   end
 
+  // request payload
+  logic        raise;
+  logic        request_clk;
+  logic [15:0] request_address;
+  logic        request_write;
+  logic [31:0] request_data;
+
+  assign raise = armed && !busy_sync &&
+                 (state == WAIT_ARM || (state == IDLE && accept && command_known && !status_access));
+
+  // The core can still take a request that a ring reset abandoned while clk is stopped or slow,
+  // so the payload is loaded only when a request is raised and has no reset. A raise from IDLE
+  // comes with the last byte, which is then still in the input register.
+  pimc_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (raise),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= packet_address;
+    request_write <= packet_write;
+    request_data <= {packet_data[31:8], state == IDLE ? in_data : packet_data[7:0]};
+  end
+
   // ring status
   assign overrun_set = (packet_start && out_response) || (accept && serving);
-  assign overrun_clear = state == IDLE && accept && command_known && status_access && request_write &&
+  assign overrun_clear = state == IDLE && accept && command_known && status_access && packet_write &&
                          in_data[0];
 
   always_ff @(posedge clk) begin
@@ -295,8 +319,8 @@ module pimc_ring_if (
     case (byte_index)
       3'd0: response_byte = 8'd0;
       3'd1: response_byte = response_command;
-      3'd2: response_byte = request_address[15:8];
-      3'd3: response_byte = request_address[7:0];
+      3'd2: response_byte = packet_address[15:8];
+      3'd3: response_byte = packet_address[7:0];
       3'd4: response_byte = response_data[31:24];
       3'd5: response_byte = response_data[23:16];
       3'd6: response_byte = response_data[15:8];

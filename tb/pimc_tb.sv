@@ -30,6 +30,7 @@ module pimc_tb;
   logic ring_rst_n = 1'b0;
 
   real period_ns = 0.941;
+  bit  clock_stopped = 1'b0;
   real ring_period_ns = 10.0;
   // offset so that the ring edges never start aligned with the core edges
   real ring_phase_ns = 3.217;
@@ -166,10 +167,11 @@ module pimc_tb;
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_ns = $floor(period_ns * 500.0) / 1000.0;
-    drive_ns = $floor(period_ns * 200.0) / 1000.0;
     fork
       forever begin
+        wait (!clock_stopped);
+        high_ns = $floor(period_ns * 500.0) / 1000.0;
+        drive_ns = $floor(period_ns * 200.0) / 1000.0;
         #(period_ns - high_ns);
         cycle = cycle + 1;
         core_step_ns = $realtime - core_edge_ns;
@@ -385,7 +387,8 @@ module pimc_tb;
   endtask
 
   task automatic ring_send(logic [7:0] hop, logic [7:0] command, logic [15:0] address,
-                           logic [31:0] data, output longint last_edge, input longint reset_edge = -1);
+                           logic [31:0] data, output longint last_edge, input longint reset_edge = -1,
+                           int count = 8);
     logic [7:0] bytes [8];
     longint first;
     bytes = '{hop, command, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
@@ -397,7 +400,7 @@ module pimc_tb;
     end
     ring_wait_edge(ring_ready - 1);
     first = ring_cycle + 1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < count; i++) begin
       ring_wait_edge(first + longint'(i) - 1);
       ring_in_strobe = 1'b1;
       ring_in_data = bytes[i];
@@ -405,10 +408,10 @@ module pimc_tb;
         ring_rst_n = 1'b0;
       end
     end
-    ring_wait_edge(first + 7);
+    ring_wait_edge(first + longint'(count) - 1);
     ring_in_strobe = 1'b0;
     ring_in_data = '0;
-    last_edge = first + 7;
+    last_edge = first + longint'(count) - 1;
     ring_operations++;
   endtask
 
@@ -583,6 +586,60 @@ module pimc_tb;
     end
   endtask
 
+  // A period of 0 stops clk with the first write's request in the core's synchronizer, and
+  // clk restarts during or after the partial or complete write that follows the ring reset.
+  // Any other period applies from the first write to the clk edge after the second.
+  task automatic ring_reset_stalled(logic [15:0] address, logic [31:0] data, longint period,
+                                    longint edges, longint low, logic [15:0] next_address,
+                                    logic [31:0] next_data, longint bytes, longint restart);
+    real    usual_ns;
+    longint last_edge;
+    longint restart_edge;
+    bit     received;
+    packet_t packet;
+    usual_ns = period_ns;
+    if (period > 0) begin
+      period_ns = real'(period);
+    end
+
+    ring_send(8'h00, 8'h02, address, data, last_edge);
+    while (ring_cycle < last_edge + 1) begin
+      @(posedge ring_clk);
+    end
+    repeat (edges) begin
+      @(posedge clk);
+    end
+    if (period == 0) begin
+      clock_stopped = 1'b1;
+    end
+
+    ring_reset(low, ring_cycle + 1);
+    restart_edge = ring_ready + restart;
+    fork
+      begin
+        while (ring_cycle < restart_edge) begin
+          @(posedge ring_clk);
+        end
+        #(ring_drive_ns);
+        clock_stopped = 1'b0;
+      end
+    join_none
+    ring_send(8'h00, 8'h02, next_address, next_data, last_edge, -1, int'(bytes));
+    wait (!clock_stopped);
+    @(posedge clk);
+    period_ns = usual_ns;
+
+    if (bytes < 8) begin
+      ring_quiet("a discarded packet");
+      return;
+    end
+    ring_receive($sformatf("write %h after a stalled ring reset", next_address), received, packet);
+    if (received && !response_matches(packet, 8'h82, next_address, 32'h0)) begin
+      fail($sformatf("ring cycle %0d: write %h after a stalled ring reset, got %s", packet.start,
+                     next_address, packet_text(packet)));
+    end
+  endtask
+
   // The request rises at the ring edge after the packet's last byte, and the write lands three
   // core edges after the first core edge past it. Request edges too close to a core edge are
   // skipped, since there the synchronizer may resolve either way.
@@ -711,6 +768,7 @@ module pimc_tb;
       "ring_reset": return 2;
       "ring_reset_during": return 6;
       "core_reset_during": return 5;
+      "ring_reset_stalled": return 10;
       "error_read": return 2;
       "unknown", "overrun": return 3;
       "end": return 1;
@@ -826,6 +884,9 @@ module pimc_tb;
                                              decimal(words[4]), decimal(words[5]));
       "core_reset_during": core_reset_during(words[1], 16'(hex(words[2])), 32'(hex(words[3])),
                                              decimal(words[4]));
+      "ring_reset_stalled": ring_reset_stalled(16'(hex(words[1])), 32'(hex(words[2])), decimal(words[3]),
+                                               decimal(words[4]), decimal(words[5]), 16'(hex(words[6])),
+                                               32'(hex(words[7])), decimal(words[8]), decimal(words[9]));
       default: ;
     endcase
   endtask
