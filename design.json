@@ -47,7 +47,8 @@
       "+test=registers",
       "+test=powerup",
       "+test=snapshot",
-      "+test=raw_pick"
+      "+test=raw_pick",
+      "+test=stalled"
     ]
   },
   "spec": "doc/specification.rst",
