@@ -352,8 +352,7 @@ competes on its energy in the sweep's map instead. A sweep runs on one source th
 because a change of ``corr_source`` restarts it, and a later change does not alter the pick.
 
 The pick is evaluated with the state at the sampling edge of sample ``s_end + 2``: the coarse
-delays latched by that sample, the held scores and ages, ``PICK_THRESHOLD``, and
-``CTRL.picker_enable``. The coefficient magnitudes are those used by sample ``s_end``, compared
+delays latched by that sample, the held scores and ages, and ``CTRL.picker_enable``. The coefficient magnitudes are those used by sample ``s_end``, compared
 with the ``PICK_THRESHOLD`` that sample latched. No pick is made when ``picker_enable`` is clear
 at sample ``s_end + 2``. A pick uses the span of the sweep that it follows, and a sweep restart
 does not cancel a pick already due.
