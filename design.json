@@ -46,9 +46,7 @@
       "+test=rls",
       "+test=registers",
       "+test=powerup",
-      "+test=snapshot",
-      "+test=raw_pick",
-      "+test=stalled"
+      "+test=raw_pick"
     ]
   },
   "spec": "doc/specification.rst",

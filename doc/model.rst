@@ -120,17 +120,16 @@ Run          Samples File (kB) Receive Residual first Residual last
 ============ ======= ========= ======= ============== ==============
 workload     8,000   402       -23.2   -27.0          -49.0
 spacing      3,012   154       -25.0   -26.8          -42.1
-tapset       7,515   379       -25.7   -25.4          -26.2
+tapset       7,515   388       -25.7   -25.4          -26.2
 correlator   5,544   281       -26.7   -29.8          -47.3
 span         24,008  1,207     -27.1   -28.2          -45.2
-picker       11,350  572       -24.6   -24.2          -30.6
+picker       15,873  801       -24.6   -24.2          -30.3
 raw_pick     13,828  693       -27.7   -29.6          -38.5
-resets       4,868   246       -26.9   -30.2          -32.7
+resets       5,869   297       -27.0   -30.2          -33.4
 protocol     5,276   271       -3.4    -27.7          -24.8
 rls          7,600   382       -25.3   -27.2          -54.5
 registers    2,048   111       -28.0   -30.9          -35.0
 powerup      2,270   117       -28.4   -29.3          -31.5
-snapshot     4,522   229       -24.6   -24.6          -30.3
 ============ ======= ========= ======= ============== ==============
 
 The runs that move the tap sets on purpose cancel less. The tapset run keeps moving the coarse

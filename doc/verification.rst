@@ -155,13 +155,22 @@ Run            Content
 ``picker``     two sweeps on the raw signal with equal energies and a strong coarse path inside
                the span, held taps over three sweeps on the residual, a new path that replaces
                the weakest tap, a vanished path after aging, a coarse delay moved next to two
-               held lags and cleared scores
+               held lags and cleared scores; then, after a core reset, branch-0 snapshots around
+               two picks that move taps: one in the pause after sample ``s_end + 255``, one after
+               the load, and one landing under streaming samples in the last slot before
+               ``s_end + 256`` with NLMS and RLS off
 ``raw_pick``   picks on the raw signal at one sample per branch every 16 cycles, run until a
                converged held tap stays on a map energy that has risen above its score, then
                512 samples more of that branch and its fine snapshot
 ``resets``     each reset alone in mid-traffic, a 5-cycle core reset, a long core reset with
                accesses inside it and its stretch, ring resets during writes and reads, core
-               resets during pending accesses, and accesses right after each reset
+               resets during pending accesses, and accesses right after each reset; then, after
+               a core reset, ring resets while a write's request waits in the core's
+               synchronizer, with ``clk`` stopped after the first or second edge past the request
+               edge or running at 250 ns, each followed by a discarded write to
+               ``PICK_THRESHOLD``, and a complete write to ``COMMAND`` with ``clk`` restarted
+               between its address and data bytes while the coefficients are converged, so that
+               an unsent ``rls_restart`` would show
 ``protocol``   early samples, missing and stray basis words, a tag mismatch, status clearing,
                delays 0 and 255, saturation at full scale
 ``rls``        convergence, forgetting factors at both ends of the range, a long zero-basis
@@ -171,14 +180,6 @@ Run            Content
                and map readback pairs
 ``powerup``    samples from the first accepted edge after power-up against unwritten SRAM
                contents, delays up to 255 and a span at the top of the range
-``snapshot``   branch-0 snapshots around two picks that move taps: one in the pause after sample
-               ``s_end + 255``, one after the load, and one landing under streaming samples in
-               the last slot before ``s_end + 256`` with NLMS and RLS off
-``stalled``    ring resets while a write's request waits in the core's synchronizer, with ``clk``
-               stopped after the first or second edge past the request edge or running at 250 ns,
-               each followed by a discarded write to ``PICK_THRESHOLD``, and a complete write to
-               ``COMMAND`` with ``clk`` restarted between its address and data bytes while the
-               coefficients are converged, so that an unsent ``rls_restart`` would show
 ============== ===================================================================================
 
 Review coverage
@@ -250,7 +251,8 @@ only on start, busy or reset, are unreachable by construction. The ring side's `
 is not reached at the specified clocks, because the core drops its acknowledge long before the
 ring side can accept another request. A core that leaves its reset stretch while the request is
 still high needs a core reset placed within a few cycles of a handshake edge, and no run places
-one there. An access that finishes after its request has fallen is reached only in ``stalled``.
+one there. An access that finishes after its request has fallen is reached only in the stalled-request
+part of ``resets``.
 
 Mutants
 -------

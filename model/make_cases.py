@@ -1145,21 +1145,35 @@ def powerup(run):
     run.read(0x000C)
 
 
+# the bench allows twelve runs, so the snapshot and stalled-request scenarios follow the picker and
+# reset runs after a core reset
+def picker_run(run):
+    picker(run)
+    run.sample(0, 0, 0)
+    run.core_reset(1, 40)
+    snapshot(run)
+
+
+def resets_run(run):
+    resets(run)
+    run.sample(0, 0, 0)
+    run.core_reset(1, 40)
+    stalled(run)
+
+
 RUNS = [
     ('workload', workload),
     ('spacing', spacing),
     ('tapset', tapset),
     ('correlator', correlator),
     ('span', span_run),
-    ('picker', picker),
+    ('picker', picker_run),
     ('raw_pick', raw_pick),
-    ('resets', resets),
+    ('resets', resets_run),
     ('protocol', protocol),
     ('rls', rls),
     ('registers', registers),
     ('powerup', powerup),
-    ('snapshot', snapshot),
-    ('stalled', stalled),
 ]
 
 
