@@ -240,8 +240,8 @@ signoff/pimc.toml --only coverage``), against a bar of 90% for each. No exclusio
 ======== ============== =====
 Measure  Covered        Share
 ======== ============== =====
-Lines    1,874 of 1,901 98.6%
-Branches 689 of 710     97.0%
+Lines    1,893 of 1,918 98.7%
+Branches 704 of 724     97.2%
 ======== ============== =====
 
 The points left fall into three groups. The arms of ``pimc_product_pkg`` that end in a ``return``
@@ -258,36 +258,31 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic (``signoff run
-signoff/pimc.toml -j 3 --only bench,mutants``). At commit 2cb1e83 the bench catches 28 of 30 (one
-by a hang, two others proved equivalent) and 19 of 20 (two others set aside: the map RAM's enable
-while idle and an RLS hold register). Three survive, and each was traced through the RTL:
+signoff/pimc.toml -j 3 --only bench,mutants``). At commit c156b9f the bench catches 28 of 30 (two
+others proved equivalent) and 20 of 20 (two others set aside: a RAM's idle pins and scan mode).
+Two survive, and each was traced through the RTL:
 
 === ============================================ ==============================================
 #   Mutant                                       Why no run catches it
 === ============================================ ==============================================
-11  ``u_reciprocal.quotient[12]`` stuck at 1 on  The divider's clock gate opens only on start,
+10  inverted clock on the gate of the ring       The gate's enable, the parsed packet and the
+    side's request payload (``u_request_gate``)  input byte come from rising-edge flops and hold
+                                                 for the whole cycle, so loading on the falling
+                                                 edge stores the same values half a ring cycle
+                                                 before the request rises. Not visible in
+                                                 zero-delay simulation.
+12  ``u_reciprocal.quotient[12]`` stuck at 1 on  The divider's clock gate opens only on start,
     the hold path (``pimc_reciprocal.sv``)       busy or reset, every divide starts from zero
                                                  and shifts in all 26 bits, and the quotient is
                                                  read only after the divide. No input sequence
-                                                 shows it; the proof did not finish.
-16  inverted clock on the gate of branch 1, tap  The register's data and enable come from
-    3 (``pimc_clock_gate.sv``)                   rising-edge flops and hold for the whole cycle,
-                                                 and the coefficient is next read at least 8
-                                                 cycles later, so loading on the falling edge
-                                                 stores the same value. Not visible in
-                                                 zero-delay simulation.
-110 ``~abort`` stuck at 1 in ``step_next``       The step counter is reloaded at the next launch
-    (``pimc_rls_update.sv``)                     and is not read while the engine is idle, so
-                                                 an abort that leaves it counting changes no
-                                                 output; the proof did not finish.
+                                                 shows it. Sign-off did not prove it equivalent.
 === ============================================ ==============================================
 
 Mutant 109 (``sample_branch`` stuck at 1 in the branch-0 clear of ``start_delay``) survived until
 the bench could land a ring write between a block's last sample and the branch's next, at most 10
 cycles later. The ``landing`` writes of ``tapset`` now catch it. The same writes were run with the
 bench's landing rule moved one edge early and one edge late, and both fail ``tapset``, so the rule
-holds to the cycle. The numbers of the draw move when the RTL changes (11 and 16 were 10 and 15
-before the product functions moved into ``pimc_product_pkg``).
+holds to the cycle. The numbers of the draw move when the RTL changes.
 
 Netlists
 --------

@@ -1,11 +1,30 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit dd6e339. That commit moved the radix-4 Booth rows, the 3:2 tree and
+The RTL was first frozen at commit dd6e339. That commit moved the radix-4 Booth rows, the 3:2 tree and
 the rounding and saturation helpers, written out in three units until then, into
 ``rtl/pimc_product_pkg.sv``. Synthesis of the frozen RTL gave 106,184 cells against 106,241
 before, and every bench run passed unchanged. The runs of the first full pass called for no
 other RTL change: the misses that they showed lie in the flow and the constraints.
+
+The RTL changed once after the freeze, for three defects, each with a bench scenario that fails
+on the RTL before the change and passes after it (commit c156b9f for the vectors):
+
+============================== ============================================== ================
+Defect                         Change                                         Scenario
+============================== ============================================== ================
+picker on the raw source kept  a held tap in the span of a raw sweep competes ``raw_pick``
+a held tap on its old score    on its energy in the sweep's map (spec, model)
+snapshot showed the waiting    held lag, term, valid, score and age load at   end of
+tap set beside the old         sample ``s_end + 256``, the datapath reads the ``picker``
+coefficients                   waiting set through a select until then
+core took a stale ring request the ring side parses into registers of its own end of
+with a later packet's address  and loads the payload only when it raises a    ``resets``
+                               request
+============================== ============================================== ================
+
+Synthesis of the changed RTL (commit 39bcd77, run r29) gave 106,674 cells. The frozen RTL is now
+that of commit 39bcd77; later commits change tests, documents and the flow only.
 
 The outline that 54% starting utilization gave is fixed with the RTL:
 
@@ -18,16 +37,16 @@ core area                    36,590.7 um2
 ``CORR_LAGS``                4
 ============================ ========================================
 
-Coverage and mutants, from sign-off's function checks on the frozen RTL (``make function``,
-after commit be582c1):
+Coverage and mutants, from sign-off's function checks on the changed RTL (``make function`` at
+commit c156b9f):
 
 ============================ ============ ============
 Check                        Bar          Measured
 ============================ ============ ============
-lines                        90%          98.58%
-branches                     90%          97.04%
+lines                        90%          98.70%
+branches                     90%          97.24%
 mutants, all modules         26 of 30     28 of 30
-mutants, control logic       14 of 20     19 of 20
+mutants, control logic       14 of 20     20 of 20
 ============================ ============ ============
 
 No coverage exclusion is configured. The uncovered lines are listed in ``doc/verification.rst``.
