@@ -168,15 +168,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set extracted [list [worst_slack -corner $setup_corner -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]]
 
   # short endpoints and their capture clock pins
-  # path ends are read out before any constraint changes, since a change frees them
+  # path ends are read out before any constraint changes, since a change frees them. Only register,
+  # latch and macro checks count: an uncertainty on a port or a clock gate's pin would reach every
+  # register behind it.
   set short {}
   set short_end {}
   foreach corner {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$eco_hold_margin - 0.5}] \
                         -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$path_end is_check] && ![$path_end is_latch_check]} continue
       set clock_path [$path_end target_clk_path]
       if {$clock_path eq "NULL"} continue
       set clock_pin [get_full_name [$clock_path pin]]
+      if {![llength [get_pins -quiet $clock_pin]]} continue
+      if {[string match ICG* [get_property [get_cells -of_objects [get_pins $clock_pin]] ref_name]]} continue
       set shortfall [expr {$eco_hold_margin - [sta::time_sta_ui [$path_end slack]]}]
       if {![dict exists $short $clock_pin] || [dict get $short $clock_pin] < $shortfall} {
         dict set short $clock_pin $shortfall
