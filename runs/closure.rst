@@ -80,8 +80,15 @@ view (3,558 of them): the ECO-placed database holds 3,468 more instances than th
 (128,264 against 124,796; about 1.5% more area), where r27's ECO added 13 hold buffers, and the
 ECO router had 6,921 nets to route again instead of 658. The resizer's closing line of round 2
 ("Inserted 6 hold buffers") counts only its last report interval; the instance counts are the
-figures. A repair that raises the margin only at the endpoints that fall short would do the same
-with far fewer buffers; it is not written. The figures after the change are those of r28, below.
+figures. The figures after that change are those of r28, below.
+
+The loop now raises the margin only at the capture pins of the endpoints that fall short, as
+extra hold uncertainty on those pins, and every scan-enable net is opened for the ECO router
+(commits 7b24ae5 and e4237ce). In r29 (``release.rst``) the first round left 26 capture pins
+short of 10 ps on the extracted parasitics (7.7 ps at FF), and in rounds 2 to 4 the resizer made
+no move at them (``RSZ-0064``), so the extracted FF hold stayed at 7.7 ps. The ECO opened 1,594
+nets, 1,014 of them the scan-enable nets, and the ECO router finished in its first attempt.
+The gap between the resizer's 10.0 ps and the extracted 7.7 ps is therefore still open.
 
 3. Repeatable builds
 --------------------
