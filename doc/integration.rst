@@ -191,8 +191,8 @@ VSS    15.74 + 50 i, i = 0 to 5        7.57 + 50 j, j = 0 to 2
 The SoC must place the bumps on these sites over both instances, or the block's drop figure does
 not hold.
 
-Run r27's sign-off gives 62.63 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
-of 2.28% on VDD and 1.17% on VSS from these sites, 76% and 39% of the 3% limit. All three are
+Run r29's sign-off gives 62.24 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
+of 2.29% on VDD and 1.25% on VSS from these sites, 76% and 42% of the 3% limit. All three are
 estimates on the SRAM's typical-only model.
 
 The specification's limit of 3% per rail covers the drop inside the block, from the bumps to the

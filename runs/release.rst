@@ -1,0 +1,123 @@
+Release run r29
+===============
+
+Run r29 builds the block with the three RTL corrections of commit 39bcd77 (the picker's rule on
+the raw source, the snapshot of a waiting tap set, and the ring request payload) from an empty
+build folder to GDS and views, and runs the whole sign-off with the release bars.
+
+Command and commits
+-------------------
+
+The run is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record
+--release"`` in a fresh clone of commit 39bcd77 with an empty build folder, started at 23:55:57 UTC.
+During the route stage the clone was fast-forwarded to commit e4237ce. The commits between change
+the bench vectors and their generator, the documents, the run records and ``flow/eco.tcl``. No
+stage before the ECO stage reads any of them, so every stage through routing was built from the
+same inputs as at e4237ce, and the ECO stage and everything after it ran from e4237ce's files.
+
+Stages
+------
+
+Wall time and peak memory from GNU time (``make stage-times``), at 14 threads:
+
+=============== ========= ============ ==============================================================
+Stage           Wall      Peak memory  Result
+=============== ========= ============ ==============================================================
+synthesis       1.7 min   1.56 GB      106,674 cells (106,178 in r27)
+floorplan       0.2 min   0.70 GB      fixed outline, 54.00% on it
+grid            1.0 min   1.24 GB
+global place    0.7 min   0.69 GB
+placement       4.0 min   1.80 GB      setup -23.9 ps at SS on one scan path through a chain of 40
+                                       buffers, +17.0 ps on the next; placement parasitics
+clock trees     10.6 min  2.39 GB      no far-sink buffer; setup -4.1 ps, hold 10.6 / 9.3 ps (SS /
+                                       FF)
+route           107.9 min 42.47 GB     global route 23 s, no overflow; setup -38.5 ps before and
+                                       +8.6 ps after its repair, hold 15.6 / 10.0 ps; detailed
+                                       route 5,965 s, 0 violations after 6 passes (first pass
+                                       27,211 markers); routed: setup +1.9 ps, hold 2.8 / 0.7 ps
+ECO repair      6.4 min   3.42 GB      hold repair at 337 endpoints; 1,594 nets opened, of which
+                                       1,014 scan-enable nets (below)
+ECO router      93.0 min  42.09 GB     first attempt: 9,827, 1,298, 121, 8 and 0 violations in
+                                       five passes; no ``DRT-1231``; setup +1.5 ps, hold 23.8 / 7.7
+                                       ps extracted
+slew ECO        2.3 min   2.38 GB      no driver over the limit
+final, GDS      1.5 min   1.69 GB
+views           6.1 min   1.92 GB      Liberty at SS, TT and FF in a session each, pin order
+all stages      235.2 min
+=============== ========= ============ ==============================================================
+
+ECO stage
+---------
+
+The repair loop judged its margins on the route stage's SPEF after each round::
+
+    round 1: setup SS / hold SS / hold FF 1.9 / 26.7 / 10.0 ps on the resizer's parasitics,
+             1.9 / 23.7 / 7.7 ps on the extracted ones, 26 capture pins short of 10.0 ps
+    round 2: ... 1.9 / 25.9 / 8.2 ps on the resizer's parasitics, 1.9 / 23.7 / 7.7 ps extracted
+    round 3: ... 1.9 / 25.0 / 6.0 ps, extracted unchanged
+    round 4: ... 1.9 / 23.2 / 3.7 ps, extracted unchanged
+
+The first round repaired 337 endpoints. In rounds 2 to 4 the 26 short capture pins carried their
+shortfall as extra hold uncertainty (the probe read the clock's own 8.0 ps), and the resizer
+found 47 endpoints within its margin, but made no move in any of the three rounds and ended with
+``RSZ-0064`` (unable to repair all hold checks within margin). The worst of them are scan-in
+pins (``u_coarse_filter.product_re[129]_reg/SI``, ``u_rls_update.u_reciprocal.divisor_three[10]_reg/SI``).
+Why the resizer makes no move there was not found. The per-pin raise kept the ECO small (1,594
+nets opened, against 6,921 in r28, 1,014 of them the scan-enable nets opened on purpose), but it
+did not lift the extracted FF hold above 7.7 ps.
+
+Every scan-enable net was opened with the repaired nets, and the ECO router finished in its
+first attempt without a ``DRT-1231`` stop, so the make rule's retry did not run.
+
+Sign-off and own checks
+-----------------------
+
+The run asked sign-off for ``--record --release`` in one run, which it refuses::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the chain's own sign-off step failed and ``make signoff`` exited with an error after the own
+checks. Sign-off was then run twice on the same build, side by side at 6 jobs each, the release
+run from a second clone of e4237ce whose ``build`` link named the same build folder, so that its
+record check read the committed ``runs/signoff.csv`` of r27 while the other run wrote r29's:
+
+========================================================= =========================================
+Command                                                   Last line
+========================================================= =========================================
+``signoff run signoff/pimc.toml -j 6 --record``           ``SIGNOFF PASS pimc: 27 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults, record``
+``signoff run signoff/pimc.toml -j 6 --release``          ``SIGNOFF PASS pimc: 28 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults``
+========================================================= =========================================
+
+The runs took 57 and 56 minutes. The release run's record check passed 17 of 17 figures within 2% of r27's.
+Nothing was left open, and ``signoff/pending`` is empty. Lock is not applicable in a clone,
+which has no ``../shared/lock``; it passes in the working checkout.
+
+Main figures (recording run):
+
+================================ ==================================================================
+Figure                           r29
+================================ ==================================================================
+setup, SS, ``func``              +1.5 ps, ``u_regs.word_select[74]_reg`` to ``u_regs.read_data[31]_reg``
+hold, SS / TT / FF               +23.8 / +14.1 / +8.7 ps, scan-in steps
+data slew                        0.229 ns at SS (limit 0.25)
+clock slew                       27.2 ps at TT (limit 60)
+port skew, ``clk``               16.5 ps at SS (limit 47.05)
+static drop                      VDD 2.29%, VSS 1.25% (estimates)
+power                            62.24 mW at TT, ``workload`` (estimate)
+gate-level simulation            24 of 24 (12 runs on each netlist, four starts each)
+equivalence                      ``equiv`` 6 of 6 proved; ``rtl`` 7 of 7, 11 of 58,047 points on
+                                 64 random runs of 20,000 cycles
+cells                            106,668 synthesized; sign-off ``size`` 1.0056e5 without buffers
+                                 and ties; 121,996 routed (``make metrics``)
+DRC                              clean on 87 of 435 windows
+================================ ==================================================================
+
+The own checks (``build/pimc/logs/own_checks.txt``) all passed: metrics, scan shift (five chains
+of 2,378 flops and three of 2,377), four-state simulation (836 samples known), netlist latency
+(16 cycles in all 12 runs), views reading (``handoff.rst``), and the must-fail case of each, with
+the stage-times case. ``make ci`` passed through ``.ci/run`` with an empty home on a fresh clone
+of e4237ce in 19.0 minutes, while the two sign-off runs shared the machine.

@@ -10,65 +10,55 @@ against both terms over a span of lags. The block is one flat ASAP7 macro, `pimc
 
 ![routed layout](runs/pimc_layout.png)
 
-The picture is the routed layout of run r27 over the 280.26 x 140.13 um outline, supply grid
+The picture is the routed layout of run r29 over the 280.26 x 140.13 um outline, supply grid
 hidden, with the basis macros at the west end and the map macros at the east end.
 
 ## Targets and results
 
-The RTL is frozen at commit dd6e339 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own
-timing is the flat timing.
+The RTL is that of commit 39bcd77, which corrected three defects of the RTL first frozen at
+dd6e339 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own timing is the flat timing.
 
-**The chain at the current commit has not signed off.** Since r27 the flow fixes the outline (no
-change to any database), splits the clock gates at gaps and at 60 um, and judges the ECO repair's
-margins on the extracted parasitics. Its clean run r28 (`make signoff` in a fresh clone of
-ece5eca, `runs/closure.rst`) routed to zero violations, but its ECO repair raised the hold margin
-for every endpoint, opened 6,921 nets instead of 658, and the ECO router then stopped twice on
-scan-enable pins without an access point (`DRT-1231`); the run was stopped before sign-off,
-since a third attempt, the views and the sign-off run would have taken about three more hours. No figure below comes from r28, and no release run was made.
+The figures below come from run r29 (`runs/release.rst`): `make signoff THREADS=14
+SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record --release"` in a fresh clone of 39bcd77
+with an empty build folder, fast-forwarded during the route stage to e4237ce, whose later files
+no stage before the ECO stage reads. It built every stage to GDS and views through the ECO stage
+in 235 minutes, and all eleven own checks passed. Sign-off refuses `--record` and `--release` in
+one run (`SIGNOFF ERROR`), so the run's own sign-off step failed at once. Sign-off then ran twice
+on the same build, side by side: `signoff run signoff/pimc.toml --record`, which wrote
+`runs/signoff.csv`, and `signoff run signoff/pimc.toml --release`, which compared its figures
+with r27's record as it then stood. Both ended `SIGNOFF PASS`, with 27 and 28 checks passed and
+the rest not applicable, in 57 and 56 minutes. The r27 column is the previous signed-off chain (commit
+918514a, `runs/clean_eco.rst`).
 
-The figures below come from two earlier runs of `make signoff` in a fresh clone with an empty
-build folder, and both ended `SIGNOFF PASS` with all eight own checks passing:
-
-- r27: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14 ROUTED=eco ECO_THREADS=14` on
-  commit 918514a, which built every stage to GDS and views through the ECO stage (hold repaired
-  to 10 ps on the routed parasitics, 658 nets routed again to zero violations in four passes)
-  and then ran the whole sign-off and the own checks, in 271 minutes (`runs/clean_eco.rst`).
-  It was the default chain from 1f3c648 until the changes above;
-- r20: `make signoff THREADS=14 ROUTE_SECONDS=8400 SIGNOFF_JOBS=14` on commit 2769fdd, before the
-  ECO stage was written, in 166 minutes (`runs/clean_checkout.rst`); `ROUTED=route` gives that
-  chain now, with the same stage scripts apart from the slew stage's choice of input and the
-  file of the metrics must-fail case. Run r25 took r20's routed database through the ECO stage
-  with slacks within 0.4 ps of r27's (`runs/routed_signoff.rst`).
-
-| Target | Limit | r27 (default chain) | r20 (without the ECO stage) | Source |
+| Target | Limit | r29 (release chain) | r27 | Source |
 |---|---|---|---|---|
-| Setup slack, both modes, every corner | 0 | +16.3 ps | +17.4 ps | sign-off `slack` |
-| Hold slack at SS and FF | 0 | +20.2 ps and +8.0 ps | +19.8 ps and +5.1 ps | sign-off `slack` |
-| Accumulate loops at SS | closed, no exception | +466.5 ps fine, +428.2 ps coarse | +466.9 ps, +428.2 ps | `make metrics` |
+| Setup slack, both modes, every corner | 0 | +1.5 ps (SS, `func`) | +16.3 ps | sign-off `slack` |
+| Hold slack at SS and FF | 0 | +23.8 ps and +8.7 ps (+14.1 ps at TT) | +20.2 ps and +8.0 ps | sign-off `slack` |
+| Accumulate loops at SS | closed, no exception | +464.4 ps fine, +471.3 ps coarse | +466.5 ps, +428.2 ps | `make metrics` |
 | Latency, receive in to cancelled out | fixed, at most 18 cycles | 16 cycles on every output of every run | the same | bench, RTL |
-| Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 11 runs | 16 cycles in all 11 runs | `make netlist-latency`, final netlist |
+| Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 12 runs | 16 cycles in all 11 runs | `make netlist-latency`, final netlist |
 | Throughput | one branch-sample per 8 cycles | 8.00 cycles per sample | the same | bench `workload`, RTL |
-| Output bit-exact to the model | every bit | 0 mismatches in 11 runs | the same | bench, RTL |
-| Coverage | 90% of lines and of branches | 98.58% and 97.04% | the same | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | sign-off `mutants` |
-| Static IR drop | 3% per rail | VDD 2.28%, VSS 1.17% (estimates) | the same | sign-off `ir` |
-| Clock slew | sign-off's limit, 60 ps at TT | 53.2 ps | 53.2 ps | sign-off `clocks` |
-| Data slew | 0.25 ns | 0.233 ns at SS | 0.2446 ns at SS | sign-off `electrical` |
+| Output bit-exact to the model | every bit | 0 mismatches in 12 runs | 0 in 11 runs | bench, RTL |
+| Coverage | 90% of lines and of branches | 98.70% and 97.24% | 98.58% and 97.04% | sign-off `coverage` |
+| Mutants caught | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Static IR drop | 3% per rail | VDD 2.29%, VSS 1.25% (estimates) | VDD 2.28%, VSS 1.17% | sign-off `ir` |
+| Clock slew | sign-off's limit, 60 ps at TT | 27.2 ps | 53.2 ps | sign-off `clocks` |
+| Data slew | 0.25 ns | 0.229 ns at SS | 0.233 ns at SS | sign-off `electrical` |
 | Port buffers | a buffer at every switching input | every input but the clocks | the same | sign-off `electrical` |
-| Routing, DRC, LVS | clean | clean (DRC on 87 windows) | the same | sign-off `routing`, `drc`, `lvs` |
-| Power | reported | 62.63 mW at TT (estimate) | 62.63 mW (estimate) | sign-off `power` |
-| Scan | eight chains, balanced | 2,374 and seven of 2,373 flops; every chain shifts | the same | `make scan-shift` |
+| Routing, DRC, LVS | clean | clean (DRC on 87 of 435 windows) | clean | sign-off `routing`, `drc`, `lvs` |
+| Power | reported | 62.24 mW at TT (estimate) | 62.63 mW | sign-off `power` |
+| Scan | eight chains, balanced | five chains of 2,378 and three of 2,377 flops; every chain shifts | 2,374 and seven of 2,373 | `make scan-shift` |
 | Control outputs after reset | never unknown | known in all 836 samples | the same | `make four-state` |
-| SLVT share | at most 25% of cells | 2.82% | 2.83% | `make metrics` |
-| Utilization on the core | 54% at the start | 54% at floorplan, 59.71% routed | 59.62% routed | `make metrics` |
-| Clock insertion at SS | reported | `clk` 213.4 to 389.6 ps, `ring_clk` 147.1 to 160.3 ps | `clk` 214.0 to 390.4 ps, `ring_clk` 147.0 to 160.2 ps | `make metrics` |
-| Cells | the frozen RTL's size, about 106,000 synthesized and 122,000 routed (the first plan's 49,000 was an estimate; sign-off's size setting is twice it, 98,000, and its check allows 1.5 times the setting) | 106,184 synthesized (sign-off `size` 1.0618e5), 121,637 routed | 106,178 synthesized, 121,308 routed | sign-off `size`, `make metrics` |
+| SLVT share | at most 25% of cells | 2.07% | 2.82% | `make metrics` |
+| Utilization on the core | 54% at the start | 54% at floorplan, 59.72% routed | 59.71% routed | `make metrics` |
+| Clock insertion at SS | reported | `clk` flops 320.3 to 377.8 ps, SRAM pins 213.8 to 238.6 ps, `ring_clk` 146.5 to 159.6 ps | `clk` 213.4 to 389.6 ps, `ring_clk` 147.1 to 160.3 ps | `make metrics` |
+| Cells | the RTL's size, about 107,000 synthesized and 122,000 routed (the first plan's 49,000 was an estimate; sign-off's size setting is twice it, 98,000, and its check allows 1.5 times the setting) | 106,674 synthesized, 121,996 routed | 106,178 synthesized, 121,637 routed | sign-off `size`, `make metrics` |
 | Die area | 39,272 to 39,274 um2, the 280.26 x 140.13 um outline fixed at RTL freeze | 39,272.8 um2 | the same | sign-off goal `die_area_um2`, `check_floorplan` |
-| Gate-level simulation | every run, synthesized and final netlist | 22 of 22 pass | 22 of 22 pass | sign-off `gatesim` |
-| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 57,939 compare points on random runs | the same | sign-off `equiv`, `rtl` |
+| Gate-level simulation | every run, synthesized and final netlist | 24 of 24 pass | 22 of 22 pass | sign-off `gatesim` |
+| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 58,047 compare points on random runs | 6 of 6; 7 of 7 | sign-off `equiv`, `rtl` |
 | Antennas | clean | nothing to judge: the kit has no antenna rules | the same | sign-off `antenna` |
 
-`runs/signoff.csv` holds the figures of r27's sign-off, written by its `--record`.
+`runs/signoff.csv` holds the figures of r29's sign-off, written by its `--record`.
 
 Figures that rest on the SRAM's typical-only model (the SRAM paths, the power and the drop) are
 estimates. The drop also rests on the bump sites that `doc/integration.rst` lists. `CORR_LAGS`
@@ -79,10 +69,13 @@ is 4: the first synthesis gave 108,245 cells at 8 lags and 98,421 at 4 (`runs/si
 Closed:
 - specification, interface manual, integration notes, scan notes and the design review table
   (`doc/`);
-- the bit-exact reference model and the vectors of the eleven bench runs (`model/`,
-  `tests/cases/`);
-- the RTL of every unit at `CORR_LAGS` = 4, frozen at dd6e339 with the 280.26 x 140.13 um
-  outline (`runs/rtl_freeze.rst`);
+- the bit-exact reference model and the vectors of the twelve bench runs (`model/`,
+  `tests/cases/`), among them the picker's rule on the raw source (`raw_pick`), the snapshot in
+  the pause before a new tap set takes effect (end of `picker`) and the ring request left in the
+  core's synchronizer by a ring reset (end of `resets`), each failing on the RTL before its
+  correction;
+- the RTL of every unit at `CORR_LAGS` = 4, first frozen at dd6e339 with the 280.26 x 140.13 um
+  outline and corrected at 39bcd77 for those three defects (`runs/rtl_freeze.rst`);
 - the self-checking testbench, written from the specification; sign-off's coverage and mutant
   bars;
 - constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the
@@ -98,28 +91,23 @@ Closed:
   both modes, pin order), read against the design by `make read-views` (`runs/handoff.rst`), and
   the integration notes (`doc/integration.rst`);
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
-- sign-off, for the chain of commit 918514a (not the current one, see above): `SIGNOFF PASS` on
-  run r27, `make signoff` through the ECO stage from a clean checkout of 918514a with an empty
-  build folder, as on run r20 (without the ECO stage, clean
-  checkout of 2769fdd) and run r25, with every check passed or not applicable (lock in a clone,
-  which passes in the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt
-  view, hardened block or fault case); `signoff/pending` is empty;
-- the own checks that the requirements name beyond sign-off, each seen to fail once on a broken
-  input: metrics, scan shift through all eight chains, the four-state simulation and the latency
-  on the netlist, all passing on the final netlists and layouts of r20, r25 and r27; and since
-  then the views reading and the netlist latency held to the fixed 16 cycles, both run with
-  their must-fail cases on r27's views and netlist, and the stage-times report with its
-  must-fail case.
+- sign-off of the release chain: run r29 built every stage from a fresh clone to GDS and views,
+  and sign-off on that build gave `SIGNOFF PASS` both with `--record` (27 checks passed) and with `--release` (28 passed), the rest not applicable (lock in a clone, which passes in the working checkout; nothing frozen; no antenna rules in the kit; no rebuilt view, hardened block or fault case; the record is written, not compared, in the recording run); `signoff/pending` is empty;
+- the own checks that the requirements name beyond sign-off, each with its must-fail case: the
+  metrics, scan shift through all eight chains, the four-state simulation, the latency on the
+  netlist held to the fixed 16 cycles, the views reading and the stage-times report, all passing on r29's final netlist, layout and views.
 
 Open and weaknesses:
-- the ECO stage at the current commit: the resizer re-estimates every net that it looks at in
-  place of the extracted parasitics, which is why r27's repair read 10.0 ps of hold at FF where
-  sign-off read 8.0 ps. The stage now judges its margins on the extracted parasitics and raises
-  the margin given to the resizer by the shortfall, but the raise is global: in r28 it added
-  3,468 instances and opened 6,921 nets for the ECO router, which did not finish
-  (`runs/closure.rst`, items 2 and 6). A raise at the short endpoints alone is not written;
-- margins are thin on the signed-off chain: the worst hold slack is 8.0 ps at FF and the worst
-  data slew 17 ps under the limit (r27);
+- the ECO stage's repair gives an endpoint that falls short on the extracted parasitics the
+  shortfall as extra hold uncertainty on its capture pin for the next round. In r29 the first
+  round read 10.0 ps at FF in the resizer's view and 7.7 ps extracted, and at the 26 short pins
+  (scan-in steps) the resizer made no move in rounds 2 to 4 (`RSZ-0064`); the cause was not
+  found, so the ECO's hold target of 10 ps is not met on the extracted parasitics (sign-off
+  +8.7 ps). Pins of clock gates and ports are left out of the raise, since their uncertainty
+  would reach every register behind them;
+- margins are thin: setup +1.5 ps at SS (`u_regs.word_select[74]_reg` to
+  `u_regs.read_data[31]_reg`), hold +8.7 ps at FF on a scan-in step, and the worst data slew 21
+  ps under its limit (r29). The ECO stage's setup repair works to a margin of 0;
 - routing does not repeat exactly at a fixed thread count. The first stage whose output differs
   between two builds is detailed routing, from global-route databases equal in content, so the
   cause lies in the tool's router (first pass 27,842, 27,838 and 27,836 markers in r18, r20 and
@@ -130,36 +118,54 @@ Open and weaknesses:
   memory grows with the work done in the router's first pass and does not follow the thread
   count, the allocator's arenas or the stepping mode (`runs/closure.rst`, item 4); it was not
   brought down, and the memory watchdog stays the guard;
-- the SRAM clock branch, planned 60 ps ahead of the flops around the SRAMs, leads them by 104 to
-  143 ps at SS once routed (r27); it is reported, not corrected;
+- the SRAM clock branch, planned 60 ps ahead of the flops around the SRAMs, leads them by more
+  once routed (100 to 132 ps at SS in r29); it is reported, not corrected;
 - the hand-off LEF obstructs M8 and M9 over the whole die as well as M1 to M7, so the M9 supply
   straps lie inside an M9 obstruction, and the Liberty models have no arc at `scan_en` and
   `test_mode`, which the views' mode holds at 0 (`doc/integration.rst`);
-- sign-off's `rtl` comparison is not a full proof: 11 of 57,939 compare points rest on random
-  runs of 20,000 cycles (`doc/verification.rst`);
+- sign-off's `rtl` comparison is not a full proof: some compare points rest on random runs
+  (`doc/verification.rst`);
 - the ECO router's retry after `DRT-1231` (a pin without an access point) opens the named pin's
-  net and routes again. It ran for the first time in a chain in r28: the first attempt stopped
-  on one scan-enable pin, the second, with that net opened, on two more; each attempt is a full
-  ECO route of about an hour, so a large ECO takes hours this way;
-- the block is about 2.5 times the first plan's estimate of 49,000 cells (121,637 routed in r27),
-  so the outline is larger than the first plan's 200 x 100 um;
+  net and routes again, a full ECO route of about an hour per attempt. Every such stop so far was
+  at a scan-enable pin, so the ECO stage now opens every scan-enable net from the start;
+- the block is about 2.5 times the first plan's estimate of 49,000 cells, so the outline is
+  larger than the first plan's 200 x 100 um;
 - the platform links its 211120 RVT FF SIMPLE Liberty to a 250407 release whose XOR, XNOR and
   half-adder arcs differ from the SS and TT files, so OpenSTA cannot pair those arcs across
   corners in the flow's multi-corner sessions (STA-1111); sign-off times one corner at a time;
-- three mutants survive (`doc/verification.rst`); none is observable at the ports.
+- two mutants survive (`doc/verification.rst`): an inverted clock on the ring side's
+  request-payload gate, which loads the same values half a ring cycle early, and a stuck bit on
+  the divider's unreachable hold arm; neither is observable at the ports, and sign-off did not
+  prove either equivalent;
+- the picker rule on the raw source: a held tap outside the sweep's span keeps its held score and
+  can still displace a stronger map pair; taps kept on a raw sweep carry their raw energy as
+  score when firmware moves to the residual source; `clear_scores` does not lower a held tap in
+  the span of a raw sweep, which is ranked on its map energy anyway. The 16-channel study of the
+  defect was not repeated; `raw_pick` checks the rule bit for bit on one channel;
+- snapshots: inside the slot of sample `s_end + 256` itself, the held set loads one edge after the
+  sample is taken while a new position's coefficient is cleared only when that sample fetches
+  the tap, so a snapshot landing in those few edges can show the new set beside an old
+  coefficient. No run lands a snapshot there, and the model cannot say what such a landing
+  shows. Snapshots under streaming samples are checked only with NLMS and RLS off;
+- the stalled-request scenario covers a write to `PICK_THRESHOLD` and a complete write to
+  `COMMAND` (seen through the outputs, not a register read); the STATUS clear variant has no run.
 
 ## Release
 
-Release 1.0 is not made. It needs a chain that signs off at the release commit: `make signoff`
-from a clean checkout to `SIGNOFF PASS` with the die-area goal, all own checks passing, and
-`signoff run signoff/pimc.toml --release` on that build, none of which has run at the current
-commit (r28 stopped in the ECO router). The last signed-off chain is r27's, on commit 918514a,
-whose figures the table above gives.
+Release 1.0 is the chain of commit e4237ce, signed off on run r29 (`runs/release.rst`): every
+stage built by `make signoff` from a fresh clone with an empty build folder, the own checks
+passing, and on that build `signoff run signoff/pimc.toml --record` and `signoff run
+signoff/pimc.toml --release`, both `SIGNOFF PASS`. The release run's last line is
+`SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`.
+It left nothing open, and `signoff/pending` is empty. The figures above are r29's; the commits
+after e4237ce change documents, records and pictures only. What stays open is the list above,
+chiefly the thin margins (setup +1.5 ps at SS, hold +8.7 ps at FF) and the ECO repair's gap to
+the extracted parasitics.
 
 The hand-off views are built by `make views` (and by `make signoff`) into `build/pimc/views/`:
 `pimc.gds`, `pimc.lef`, `pimc.v`, `pimc_ss.lib`, `pimc_tt.lib`, `pimc_ff.lib`, `pimc.spef`,
 `pimc_func.sdc`, `pimc_shift.sdc` and the pin order `pimc_pins.txt`; `make read-views` reads them
-against the design. The integration notes (`doc/integration.rst`) give their figures from r27.
+against the design. The integration notes (`doc/integration.rst`) give their figures from r29.
 
 ## Tools
 
@@ -178,8 +184,8 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on two databases broken on purpose (a turned macro and a moved clock pin; a die
-grown by two rows). Through `.ci/run` with an empty home on a fresh clone of commit 6e6c78e it
-passed in 17.9 minutes. Other targets:
+grown by two rows). Through `.ci/run` with an empty home on a fresh clone of commit e4237ce it
+passed in 19.0 minutes, on a machine shared with two sign-off runs. Other targets:
 
 | Target | Does |
 |---|---|
@@ -189,13 +195,13 @@ passed in 17.9 minutes. Other targets:
 | `make slew-eco` | drivers over the slew limit on their extracted routed wires take the SLVT cell of the same footprint; no wire changes (part of the chain to GDS) |
 | `make eco` | repair on the routed parasitics (input buffers, far clock sinks, SLVT swaps within 5% of the slew limit, setup, hold to 10 ps), then the changed nets routed again in a session of their own (`ECO_ROUTE_PASSES`, `ECO_THREADS`); part of the chain to GDS unless `ROUTED=route` |
 | `make final gds views` | filled rows, final database, DEF, netlist and SDC; GDS; LEF, Liberty at SS, TT and FF, SPEF, pin order |
-| `make signoff` | every stage to GDS and views, through the ECO stage, then the whole sign-off run with `--record` and the own checks side by side; `ROUTED=route` leaves the ECO stage out |
+| `make signoff` | every stage to GDS and views, through the ECO stage, then the whole sign-off run with `--record` and the own checks side by side; `ROUTED=route` leaves the ECO stage out. The release bars need a run of their own on that build, `signoff run signoff/pimc.toml --release --out build/signoff/release`, since sign-off does not record and apply them in one run |
 | `make picture` | the layout picture of the final database |
 | `make own-checks` | scan shift, four-state simulation, netlist latency, the metrics script and the views reading, each with its must-fail case, and the stage-times must-fail case |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database; `make check-floorplan-outline-fault` shows it failing on another outline |
 | `make read-views` | the hand-off views read against the design, the floorplan and the port budgets (`runs/handoff.rst`), with `read-views-fault` |
-| `make netlist-latency` | the eleven bench runs on the final netlist, held to the fixed 16 cycles and the limit of 18, with `netlist-latency-fault` on a netlist one cycle late |
+| `make netlist-latency` | the twelve bench runs on the final netlist, held to the fixed 16 cycles and the limit of 18, with `netlist-latency-fault` on a netlist one cycle late |
 | `make stage-times` | wall time and peak memory of every stage from GNU time |
 | `make checksums` | content checksums of every stage's database, for comparing two builds |
 | `make model` | the model's self-test, and the vectors regenerated and compared |
@@ -205,9 +211,9 @@ stage after a database equal in content but not in bytes is redone too). Routing
 thread count, and at a fixed count it repeats up to global routing but not in detailed routing
 (`runs/closure.rst`, item 3). The command for a clean run is `make signoff THREADS=14
 SIGNOFF_JOBS=14 ECO_THREADS=14`, without `ROUTE_SECONDS`, so that routing ends on pass counts.
-From an empty build folder r27 took 271 minutes (with a time budget that it did not reach). r28
-took 28 minutes to the clock trees and 110 minutes in the route stage, and the ECO router's first
-attempt 63 minutes; `make stage-times` lists every stage's time and peak memory. Detailed routing
+From an empty build folder r29 took 235 minutes to the views (18 minutes to the clock trees, 108
+in the route stage, 93 in the ECO router), and the sign-off run 57 more; `make
+stage-times` lists every stage's time and peak memory. Detailed routing
 and the ECO router each hold 42 to 44 GB of the machine's memory at 14 threads.
 Build results go to `build/`, which is not part of the
 repository.
