@@ -67,12 +67,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring and core crossings
 set ring_to_core [get_cells {u_ring_if.request_reg u_ring_if.request_write_reg u_ring_if.request_address* u_ring_if.request_data*}]
-set core_to_ring [get_cells {u_regs.acknowledge_reg u_regs.busy_reg u_regs.read_data*}]
+set core_to_ring [get_cells {u_regs.acknowledge_reg u_regs.busy_reg u_regs.ready_reg u_regs.read_data*}]
 # the clocks are asynchronous; the request passes pimc_sync and its fields are held until acknowledged, so only the wire is bounded, to one core cycle
 set_max_delay 941 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
 # asynchronous clocks, so a hold check on the crossing means nothing
 set_false_path -hold -from $ring_to_core -to [get_clocks clk]
-# acknowledge and busy pass pimc_sync and the read data is held while acknowledged, so only the wire is bounded, to one core cycle
+# acknowledge, busy and ready pass pimc_sync and the read data is held while acknowledged, so only the wire is bounded, to one core cycle
 set_max_delay 941 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 # asynchronous clocks, so a hold check on the crossing means nothing
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]

@@ -249,6 +249,21 @@ class Run:
         self.ring('ring_reset_stalled %04x %08x %d %d %d %04x %08x %d %d' % (
             address, data, period, edges, low, next_address, next_data, count, restart))
 
+    def ring_reset_late(self, kind, address, data, period, edges, delay, low, next_kind, next_address,
+                        next_data, restart):
+        # the abandoned access may be performed or not, so a write must leave its register as it is
+        if kind == 'w':
+            assert self.model.read(address) == data
+        self.model.ring_reset()
+        expected = 0
+        if next_kind == 'w':
+            self.apply_write(next_address, next_data)
+        else:
+            expected = self.model.read(next_address)
+        self.ring('ring_reset_late %s %04x %08x %d %d %d %d %s %04x %08x %08x %d' % (
+            kind, address, data if kind == 'w' else 0, period, edges, delay, low, next_kind, next_address,
+            next_data if next_kind == 'w' else 0, expected, restart))
+
     def core_reset(self, offset, low):
         assert self.slack == 0 and offset >= 1
         last = self.last_edge + offset
@@ -292,6 +307,34 @@ class Run:
         self.write(0x0003, 0x30)
         for address in list(range(0x20, 0x28)) + list(range(0x30, 0x38)):
             self.read(address)
+
+    def fine_words(self, branch):
+        # the FINE_TAP words that a snapshot of the model's present state would give
+        model = copy.deepcopy(self.model)
+        model.write(0x0003, 0x10 << branch)
+        base = 0x40 + 32 * branch
+        return [[model.read(base + 4 * k + i) for i in range(4)] for k in range(8)]
+
+    def snapshot_in_load_slot(self, stimulus, branch, offset):
+        # Sample s_end + 256 of the branch, with a snapshot landing OFFSET edges after its
+        # sampling edge and no sample after it. The coefficients change at edges inside that
+        # slot, which a sample-level model can't place, so each changed position may show
+        # either what sample s_end + 255 used or what sample s_end + 256 uses.
+        taps = self.model.branches[branch]
+        assert taps.load is not None and taps.load[0] == taps.count
+        before = self.fine_words(branch)
+        self.lines.append('landing 1 %d 0003 %08x' % (offset, 0x10 << branch))
+        rx, basis = stimulus.next(branch)
+        self.sample(branch, rx, basis)
+        after = self.fine_words(branch)
+        changed = [k for k in range(8) if (before[k][2] ^ after[k][2]) & 0x800001FF]
+        assert changed and all(after[k][:2] == [0, 0] for k in changed)
+        assert any(before[k][:2] != [0, 0] for k in changed)
+        for k in changed:
+            self.ring('read_tuple %04x %s %s' % (0x40 + 32 * branch + 4 * k,
+                                                  ' '.join('%08x' % w for w in before[k]),
+                                                  ' '.join('%08x' % w for w in after[k])))
+        return changed
 
     def read_map(self, branch, lags):
         for lag in lags:
@@ -769,6 +812,53 @@ def snapshot(run):
     run.snapshot_fine(0)
 
 
+def load_slot(run):
+    # both branches at full rate, CORR_WINDOW 256, CORR_SPAN start 6 and length 6, CTRL and the
+    # other registers at their reset values; a coarse delay moved onto a held fine path between
+    # sweeps makes each pick change positions
+    fine_paths = [(6, 0, gain(0.16, 0.05)), (7, 1, gain(0.0, 0.15)), (8, 0, gain(-0.14, 0.0)),
+                  (9, 1, gain(0.10, -0.10)), (10, 0, gain(0.0, -0.13)), (11, 1, gain(0.12, 0.0))]
+    paths = [
+        [(0, 0, gain(0.25, -0.05)), (1, 0, gain(0.10, 0.08))] + fine_paths,
+        [(0, 0, gain(0.20, 0.10)), (2, 1, gain(0.08, -0.06))] + fine_paths[:3],
+    ]
+    stimulus = Stimulus(41, paths, taps=(1, 16, 1))
+    branch = run.model.branches[0]
+    run.pattern_position = 0
+    coarse_taps(run, 0, [(0, 0), (1, 0), (2, 1), (3, 1)])
+    coarse_taps(run, 1, [(0, 0), (1, 0), (2, 1), (3, 1)])
+    run.write(0x0007, 256)
+    run.write(0x0008, span(6, 6))
+
+    def pair(tap):
+        return None if tap is None else (tap['lag'], tap['term'])
+
+    def to_load():
+        limit = branch.count + 4096
+        while True:
+            assert branch.count < limit
+            while branch.load is None:
+                advance(run, stimulus, branch.count + 1, (0, 1))
+            moving = [k for k in range(8) if pair(branch.taps[k]) != pair(branch.load[1][k])]
+            if any(branch.fine[k] != ZERO and branch.taps[k] is not None for k in moving):
+                advance(run, stimulus, branch.load[0], (0, 1))
+                return
+            advance(run, stimulus, branch.load[0] + 1, (0, 1))
+
+    # coarse delay 3 of branch 0 moves between lag 3, which releases no fine lag of the span,
+    # and lag 8, which releases the held taps at lags 6 to 10 so that their positions change
+    for offset in [0, 1, 2, 3, 5, 7, 9, 11]:
+        run.write(0x0013, 3 | (1 << 8))
+        advance(run, stimulus, branch.count + 700, (0, 1))
+        run.write(0x0013, 8 | (1 << 8))
+        to_load()
+        if run.pattern_position % 2 == 1:
+            run.traffic(stimulus, [1])
+            run.pattern_position += 1
+        run.snapshot_in_load_slot(stimulus, 0, offset)
+        run.pattern_position += 1
+
+
 def raw_pick(run):
     paths = []
     for own_lag in (40, 44):
@@ -1024,6 +1114,45 @@ def stalled(run):
     run.read(0x000A)
 
 
+def late_acknowledge(run):
+    run.write(0x000A, 115)
+    run.write(0x0005, 8)
+
+    # clk stopped after edge C1 + 2 or C1 + 3, where the core has taken the read of RLS_CFG,
+    # then a ring reset and a read or a write of PICK_THRESHOLD before clk restarts
+    for edges, delay, low, restart in ((3, 0, 2, 12), (4, 1, 3, 20), (3, 3, 4, 30), (4, 2, 2, 17)):
+        run.ring_reset_late('r', 0x0005, 0, 0, edges, delay, low, 'r', 0x000A, 0, restart)
+    run.ring_reset_late('r', 0x0005, 0, 0, 3, 0, 2, 'w', 0x000A, 0xA862, 12)
+    run.read(0x000A)
+    run.ring_reset_late('r', 0x0005, 0, 0, 4, 2, 3, 'w', 0x000A, 0x0073, 25)
+    run.read(0x000A)
+
+    # clk at 250 ns, the ring reset right after edge C1 + 2
+    run.ring_reset_late('r', 0x0005, 0, 250, 3, 0, 2, 'r', 0x000A, 0, 0)
+    run.ring_reset_late('r', 0x0005, 0, 250, 3, 0, 2, 'w', 0x000A, 0xA862, 0)
+    run.read(0x000A)
+    run.read(0x0005)
+
+    # clk stopped after every edge of an access, from before the core sees the request to after
+    # it has acknowledged, for a read and for a write that leaves its register as it is
+    for edges in range(1, 9):
+        run.ring_reset_late('r', 0x0005, 0, 0, edges, edges % 4, 2 + edges % 3, 'r', 0x000A, 0,
+                            12 + 2 * edges)
+        run.ring_reset_late('w', 0x0005, 8, 0, edges, (edges + 1) % 4, 2 + (edges + 1) % 3, 'w', 0x000A,
+                            0x0100 + edges, 14 + edges)
+        run.read(0x000A)
+
+    # clk at 250 ns and 40 ns, with the ring reset at each edge of the access and the next access
+    # raised before or after the core's late take
+    for period in (250, 40):
+        for edges in range(1, 6):
+            for delay in (0, 3):
+                run.ring_reset_late('r', 0x0005, 0, period, edges, delay, 2, 'r', 0x000A, 0, 0)
+        run.ring_reset_late('r', 0x0005, 0, period, 2, 1, 3, 'w', 0x000A, 0x0042, 0)
+        run.read(0x000A)
+    run.read(0x0005)
+
+
 def registers(run):
     stimulus = Stimulus(20, [[(0, 0, gain(0.3, 0.1)), (9, 1, gain(0.1, -0.1))],
                              [(1, 0, gain(0.2, -0.2)), (12, 0, gain(0.1, 0.1))]])
@@ -1152,6 +1281,9 @@ def picker_run(run):
     run.sample(0, 0, 0)
     run.core_reset(1, 40)
     snapshot(run)
+    run.sample(0, 0, 0)
+    run.core_reset(1, 40)
+    load_slot(run)
 
 
 def resets_run(run):
@@ -1159,6 +1291,7 @@ def resets_run(run):
     run.sample(0, 0, 0)
     run.core_reset(1, 40)
     stalled(run)
+    late_acknowledge(run)
 
 
 RUNS = [

@@ -118,6 +118,7 @@ module pimc #(
   logic [1:0][7:0]       fine_valid;
   logic [1:0][7:0]       fine_generation;
   logic [1:0][7:0]       fine_new;
+  logic [1:0]            fine_loaded;
 
   pimc_input u_input (
     .clk                   (clk),
@@ -380,6 +381,8 @@ module pimc #(
     .fine_fetch_branch       (fine_fetch_branch),
     .fine_fetch_tap          (fine_fetch_tap),
     .fine_fetch_restart      (fine_fetch_restart),
+    .fine_loaded             (fine_loaded),
+    .fine_new                (fine_new),
     .fine_read_valid         (fine_read_valid),
     .fine_read_branch        (fine_read_branch),
     .fine_read_tap           (fine_read_tap),
@@ -498,6 +501,7 @@ module pimc #(
     .fine_valid              (fine_valid),
     .fine_generation         (fine_generation),
     .fine_new                (fine_new),
+    .fine_loaded             (fine_loaded),
     .pick_done               (pick_done),
     .snap_fine_lag           (snap_fine_lag),
     .snap_fine_term          (snap_fine_term),
@@ -514,6 +518,7 @@ module pimc #(
   logic                  core_acknowledge;
   logic [31:0]           core_read_data;
   logic                  core_busy;
+  logic                  core_ready;
 
   pimc_regs #(
     .CORR_LAGS (CORR_LAGS)
@@ -528,6 +533,7 @@ module pimc #(
     .core_acknowledge     (core_acknowledge),
     .core_read_data       (core_read_data),
     .core_busy            (core_busy),
+    .core_ready           (core_ready),
     .cfg_corr_source      (cfg_corr_source),
     .cfg_picker_enable    (cfg_picker_enable),
     .cfg_rls_enable       (cfg_rls_enable),
@@ -576,7 +582,8 @@ module pimc #(
     .ring_write_data  (ring_write_data),
     .core_acknowledge (core_acknowledge),
     .core_read_data   (core_read_data),
-    .core_busy        (core_busy)
+    .core_busy        (core_busy),
+    .core_ready       (core_ready)
   );
 
   // cancelled output

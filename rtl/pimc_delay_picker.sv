@@ -33,6 +33,7 @@ module pimc_delay_picker (
   output logic [1:0][7:0]       fine_valid,
   output logic [1:0][7:0]       fine_generation,
   output logic [1:0][7:0]       fine_new,
+  output logic [1:0]            fine_loaded,
 
   output logic [1:0]            pick_done,
   output logic [1:0][7:0][7:0]  snap_fine_lag,
@@ -700,6 +701,7 @@ module pimc_delay_picker (
     end
 
     assign fine_new[b] = new_positions;
+    assign fine_loaded[b] = held_load[b];
     assign fine_generation[b] = generation;
 
     // held set at edge 1 of sample s_end + 256

@@ -18,6 +18,8 @@ module pimc_nlms_update (
   input  logic                  fine_fetch_branch,
   input  logic [2:0]            fine_fetch_tap,
   input  logic                  fine_fetch_restart,
+  input  logic [1:0]            fine_loaded,
+  input  logic [1:0][7:0]       fine_new,
   input  logic                  fine_read_valid,
   input  logic                  fine_read_branch,
   input  logic [2:0]            fine_read_tap,
@@ -341,6 +343,9 @@ module pimc_nlms_update (
     end
   end
 
+  // coefficient bank, written one edge after the fetch
+  logic [1:0][7:0][47:0] bank_coefficient;
+
   // coefficient and d(n - 2) selected one edge ahead of the fetch
   logic [47:0] selected_coefficient;
   logic [47:0] selected_delta;
@@ -348,7 +353,7 @@ module pimc_nlms_update (
 
   always_ff @(posedge clk) begin
     if (fine_select_valid) begin
-      selected_coefficient <= snap_fine_coef[fine_select_branch][fine_select_tap];
+      selected_coefficient <= bank_coefficient[fine_select_branch][fine_select_tap];
       if (arriving) begin
         selected_delta <= delta;
         selected_pending <= delta_epoch == fine_select_epoch;
@@ -389,6 +394,7 @@ module pimc_nlms_update (
   logic        commit_branch;
   logic [2:0]  commit_tap;
   logic [47:0] commit_value;
+  logic        commit_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -403,6 +409,7 @@ module pimc_nlms_update (
       commit_branch <= fine_fetch_branch;
       commit_tap <= fine_fetch_tap;
       commit_value <= committed;
+      commit_restart <= fine_fetch_restart;
     end
   end
 
@@ -427,7 +434,25 @@ module pimc_nlms_update (
         end
       end
 
-      assign snap_fine_coef[b][k] = coefficient;
+      assign bank_coefficient[b][k] = coefficient;
+
+      // The picker's held set takes a changed position's new pair at edge 1 of sample
+      // s_end + 256, and that sample's fetch of the tap clears the entry some edges later. In
+      // between, the snapshot source reads the entry as zero, the coefficient that the new
+      // pair starts from, so a snapshot never pairs the new tap with the old coefficient.
+      logic clear_waiting;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          clear_waiting <= 1'b0;
+        end else if (commit_valid & commit_restart & (commit_branch == 1'(b)) & (commit_tap == 3'(k))) begin
+          clear_waiting <= 1'b0;
+        end else if (fine_loaded[b] & fine_new[b][k]) begin
+          clear_waiting <= 1'b1;
+        end
+      end
+
+      assign snap_fine_coef[b][k] = clear_waiting ? 48'd0 : coefficient;
     end
   end
 

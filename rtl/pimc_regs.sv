@@ -15,6 +15,7 @@ module pimc_regs #(
   output logic                   core_acknowledge,
   output logic [31:0]            core_read_data,
   output logic                   core_busy,
+  output logic                   core_ready,
 
   // configuration
   output logic                   cfg_corr_source,
@@ -129,8 +130,10 @@ module pimc_regs #(
   assign map_load = state == MAP_WAIT && map_read_acknowledge;
   assign finish = state == SELECT || map_load;
 
-  // Once the request has fallen the access may still finish, but it is not acknowledged, so a
-  // ring reset never leaves a stale acknowledge behind.
+  // Once the request has fallen the access may still finish, but it is not acknowledged. The
+  // request is seen through pimc_sync, so with clk stopped or slow the sequence can take, or
+  // acknowledge, a request that a ring reset dropped long before; core_ready tells the ring
+  // side when the sequence is back in READY, so that no new request meets such an access.
   always_ff @(posedge clk) begin
     if (rst || busy) begin
       state <= WAIT_LOW;
@@ -176,6 +179,20 @@ module pimc_regs #(
   end
 
   assign core_acknowledge = acknowledge;
+
+  // READY with the request seen low: low from the take until the sequence is back in READY,
+  // and during reset and busy
+  logic ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || busy) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !request_sync && state != PERFORM && !(state == MAP_WAIT && !map_read_acknowledge);
+    end
+  end
+
+  assign core_ready = ready;
 
   // access capture
   logic        access_clk;

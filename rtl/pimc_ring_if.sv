@@ -16,7 +16,8 @@ module pimc_ring_if (
   output logic [31:0] ring_write_data,
   input  logic        core_acknowledge,
   input  logic [31:0] core_read_data,
-  input  logic        core_busy
+  input  logic        core_busy,
+  input  logic        core_ready
 );
 
   localparam logic [7:0] COMMAND_READ = 8'h01;
@@ -50,6 +51,14 @@ module pimc_ring_if (
     .clk      (clk),
     .data_in  (core_busy),
     .data_out (busy_sync)
+  );
+
+  logic ready_sync;
+
+  pimc_sync u_ready_sync (
+    .clk      (clk),
+    .data_in  (core_ready),
+    .data_out (ready_sync)
   );
 
   // input register
@@ -212,17 +221,13 @@ module pimc_ring_if (
     end
   end
 
-  // After a reset or an access, the next request waits until the core has dropped its
-  // acknowledge, so that a late acknowledge is never taken for a new access.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      armed <= 1'b0;
-    end else if (request) begin
-      armed <= 1'b0;
-    end else if (!acknowledge_sync) begin
-      armed <= 1'b1;
-    end
-  end
+  // A request is raised only while the core shows, through pimc_sync, that its access sequence
+  // is in READY with the request seen low and its acknowledge dropped. After a ring reset,
+  // with clk stopped or slow, the core can still finish and acknowledge an access that it took
+  // before the reset; its ready line stays low from that take until it is back in READY, so the
+  // next request waits for the access to end, and the late acknowledge is never taken for the
+  // next request. Both lines are read at the raise itself, never remembered.
+  assign armed = !acknowledge_sync && ready_sync;
 
   // packet and response registers
   logic        packet_clk;

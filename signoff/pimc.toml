@@ -185,8 +185,8 @@ reason = "both resets pass through their own two-flop synchronizer before any re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.request_reg", "u_regs.acknowledge_reg", "u_regs.busy_reg"]
-reason = "four-phase handshake lines, each into a two-flop pimc_sync"
+from = ["u_ring_if.request_reg", "u_regs.acknowledge_reg", "u_regs.busy_reg", "u_regs.ready_reg"]
+reason = "four-phase handshake lines and the core's ready line, each into a two-flop pimc_sync"
 
 [[crossing]]
 scheme = "qualified"

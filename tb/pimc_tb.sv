@@ -476,6 +476,33 @@ module pimc_tb;
   endtask
 
   // all-ones data, so that an echo or a clear of RING_STATUS.overrun would show
+  // four words read one after the other, which must all equal FIRST or all equal SECOND
+  task automatic ring_read_tuple(logic [15:0] address, logic [3:0][31:0] first, logic [3:0][31:0] second);
+    logic [3:0][31:0] words;
+    bit received;
+    bit got_all;
+    packet_t packet;
+    longint last_edge;
+    got_all = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      ring_send(8'h00, 8'h01, address + 16'(i), 32'h0, last_edge);
+      ring_receive($sformatf("read %h", address + 16'(i)), received, packet);
+      if (!received || packet.bytes[1] != 8'h81 || {packet.bytes[2], packet.bytes[3]} != address + 16'(i)) begin
+        got_all = 1'b0;
+        if (received) begin
+          fail($sformatf("ring cycle %0d: read %h, got %s", packet.start, address + 16'(i), packet_text(packet)));
+        end
+      end else begin
+        words[i] = packet_data(packet);
+      end
+    end
+    if (got_all && words != first && words != second) begin
+      fail($sformatf("reads %h to %h gave %h %h %h %h, expected %h %h %h %h or %h %h %h %h", address,
+                     address + 16'd3, words[0], words[1], words[2], words[3], first[0], first[1], first[2],
+                     first[3], second[0], second[1], second[2], second[3]));
+    end
+  endtask
+
   task automatic ring_unknown(logic [7:0] command, logic [15:0] address);
     bit received;
     packet_t packet;
@@ -640,6 +667,59 @@ module pimc_tb;
     end
   endtask
 
+  // A complete access whose request the core takes, then clk stopped (PERIOD 0) or slow
+  // (PERIOD ns) from before the access. EDGES core edges after the request rises (the first of
+  // them is C1, and the core takes the request at C1 + 2) and DELAY ring cycles later, the ring
+  // reset is held low for LOW cycles. The next access is sent as soon as the ring side is out
+  // of reset, and clk restarts or runs at its usual period again RESTART ring cycles after its
+  // last byte. The first access gets no response; the next one is answered with its own
+  // result: EXPECTED for a read, zero data for a write.
+  task automatic ring_reset_late(string kind, logic [15:0] address, logic [31:0] data, longint period,
+                                 longint edges, longint delay, longint low, string next_kind,
+                                 logic [15:0] next_address, logic [31:0] next_data,
+                                 logic [31:0] expected, longint restart);
+    real    usual_ns;
+    longint last_edge;
+    bit     received;
+    logic [7:0] command;
+    logic [7:0] next_command;
+    packet_t packet;
+    usual_ns = period_ns;
+    command = (kind == "w") ? 8'h02 : 8'h01;
+    next_command = (next_kind == "w") ? 8'h02 : 8'h01;
+    if (period > 0) begin
+      core_wait_edge(cycle + 1);
+      period_ns = real'(period);
+    end
+
+    ring_send(8'h00, command, address, (kind == "w") ? data : 32'h0, last_edge);
+    while (ring_cycle < last_edge + 1) begin
+      @(posedge ring_clk);
+    end
+    repeat (edges) begin
+      @(posedge clk);
+    end
+    if (period == 0) begin
+      clock_stopped = 1'b1;
+    end
+
+    ring_reset(low, ring_cycle + 1 + delay);
+    ring_send(8'h00, next_command, next_address, (next_kind == "w") ? next_data : 32'h0, last_edge);
+    ring_wait_edge(last_edge + restart);
+    clock_stopped = 1'b0;
+    period_ns = usual_ns;
+
+    ring_receive($sformatf("%s %h after an abandoned access and a late restart", next_kind, next_address),
+                 received, packet);
+    if (received && !response_matches(packet, next_command | 8'h80, next_address,
+                                      (next_kind == "w") ? 32'h0 : expected)) begin
+      fail($sformatf("ring cycle %0d: %s %h after an abandoned access, got %s", packet.start, next_kind,
+                     next_address, packet_text(packet)));
+    end
+    ring_quiet("the access after an abandoned one");
+    @(posedge clk);
+  endtask
+
   // The request rises at the ring edge after the packet's last byte, and the write lands three
   // core edges after the first core edge past it. Request edges too close to a core edge are
   // skipped, since there the synchronizer may resolve either way.
@@ -763,12 +843,14 @@ module pimc_tb;
       "write", "read", "error_write": return 3;
       "landing": return 5;
       "read_either": return 4;
+      "read_tuple": return 10;
       "forward": return 5;
       "core_reset": return 3;
       "ring_reset": return 2;
       "ring_reset_during": return 6;
       "core_reset_during": return 5;
       "ring_reset_stalled": return 10;
+      "ring_reset_late": return 13;
       "error_read": return 2;
       "unknown", "overrun": return 3;
       "end": return 1;
@@ -795,7 +877,9 @@ module pimc_tb;
       end
       if (words.size() != field_count(words[0]) ||
           (words[0].substr(words[0].len() - 7, words[0].len() - 1) == "_during" &&
-           words[1] != "r" && words[1] != "w")) begin
+           words[1] != "r" && words[1] != "w") ||
+          (words[0] == "ring_reset_late" && ((words[1] != "r" && words[1] != "w") ||
+                                             (words[8] != "r" && words[8] != "w")))) begin
         abort({"bad vector line: ", line.substr(0, line.len() - 2)});
         break;
       end
@@ -884,6 +968,13 @@ module pimc_tb;
                                              decimal(words[4]), decimal(words[5]));
       "core_reset_during": core_reset_during(words[1], 16'(hex(words[2])), 32'(hex(words[3])),
                                              decimal(words[4]));
+      "read_tuple": ring_read_tuple(16'(hex(words[1])),
+                                    {32'(hex(words[5])), 32'(hex(words[4])), 32'(hex(words[3])), 32'(hex(words[2]))},
+                                    {32'(hex(words[9])), 32'(hex(words[8])), 32'(hex(words[7])), 32'(hex(words[6]))});
+      "ring_reset_late": ring_reset_late(words[1], 16'(hex(words[2])), 32'(hex(words[3])), decimal(words[4]),
+                                         decimal(words[5]), decimal(words[6]), decimal(words[7]), words[8],
+                                         16'(hex(words[9])), 32'(hex(words[10])), 32'(hex(words[11])),
+                                         decimal(words[12]));
       "ring_reset_stalled": ring_reset_stalled(16'(hex(words[1])), 32'(hex(words[2])), decimal(words[3]),
                                                decimal(words[4]), decimal(words[5]), 16'(hex(words[6])),
                                                32'(hex(words[7])), decimal(words[8]), decimal(words[9]));
