@@ -111,10 +111,17 @@ flow report that covers the row.
        to 0 while the core's is 1, so the core makes a second and a third access. With both resets
        active each toggle copies the other and neither has a defined value.
      - serious
-     - A four-phase handshake. A reset drives only its own side's line low, each side waits for the
-       other's line to be low before a new access, and the core gives no acknowledge once the
-       request has fallen.
-     - run ``resets`` (a ring reset during a pending write, then a read of the register)
+     - A four-phase handshake. A reset drives only its own side's lines low, and the core gives no
+       acknowledge once it has seen the request fall. The core also drives a ready line, high
+       while its access sequence waits in READY with the request seen low. After a reset the core
+       waits for the request to be low, and the ring side raises a request only while it sees the
+       ready line high and the acknowledge low, so a late acknowledge, which the core can still
+       give with ``clk`` stopped or slow to a request that fell at a ring reset, never completes
+       the next access.
+     - run ``resets`` (a ring reset during a pending write, then a read of the register; ring
+       resets after a read that the core has taken, with ``clk`` stopped after each edge of the
+       access or running at 40 or 250 ns, each followed by a read or write of another register
+       that must get its own result)
    * - A3
      - With the correlator on the raw signal, two sweeps find the same energies for pairs A to H.
        Ranking eight held taps against eight equal map entries keeps A, A, B, B, C, C, D, D. A held

@@ -168,7 +168,8 @@ The two clocks are asynchronous, and the block assumes no phase or frequency rel
 them. Every path between them passes a synchronizer or is held stable while a synchronized
 qualifier is high, and is bounded to one core period in the block's constraints. A request to a
 core register needs both clocks running. While ``clk`` is stopped the request waits, and the
-ring side starts no new access before the core has dropped its acknowledge. In scan shift both
+ring side starts no new access before the core has dropped its acknowledge and shown, on its
+ready line, that it is back in ``READY`` with the request seen low. In scan shift both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 Power

@@ -109,6 +109,8 @@ While ``ring_rst_n`` is low (and for two cycles after, through its synchronizer)
 ``ring_out_strobe`` is low and incoming bytes are ignored. A packet may start at the second
 ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high. A request in flight at a
 ring reset gets no response, and the access it started in the core is performed at most once.
+The next request is raised only once the core has finished that access and seen the request
+low, so it is answered with its own result however long ``clk`` was stopped or slow.
 
 While the core is in reset, and for 32 core cycles after, every request to a core register is
 answered with the error response. The core performs no access during those 32 cycles, and after
@@ -182,8 +184,10 @@ A write of ``COMMAND.snapshot`` for branch b copies the branch's coefficients an
 into its snapshot registers at the core edge that performs the write. Reads return the copy,
 which holds until the next snapshot or core reset. With no sample in flight, the copy holds the
 tap set, scores and coefficients that the branch's last sample used. Taken while samples run, it holds values in
-effect at some edge while the write was performed. Coefficient parts are sign-extended from
-24 bits.
+effect at some edge while the write was performed. A position that a pick changes shows either
+the pair that sample ``s_end + 255`` used, with its coefficient, or from edge 1 of sample
+``s_end + 256`` on the new pair with the zero coefficient that this sample uses. Coefficient
+parts are sign-extended from 24 bits.
 
 ================ ==================================== ===========================================
 Address          Register                             Fields

@@ -85,6 +85,8 @@ Command                                             Meaning
 ``write ADDR DATA``                                 ring write, response 0x82
 ``read ADDR DATA``                                  ring read, response 0x81 with DATA
 ``read_either ADDR DATA1 DATA2``                    ring read, either value accepted
+``read_tuple ADDR A0 A1 A2 A3 B0 B1 B2 B3``         four ring reads from ADDR up; the four words
+                                                    must all equal A0 to A3 or all equal B0 to B3
 ``forward HOP CMD ADDR DATA``                       packet that must pass unchanged except for the
                                                     hop count of a request
 ``core_reset OFFSET LOW``                           ``rst_n`` sampled low first OFFSET cycles after
@@ -95,6 +97,10 @@ Command                                             Meaning
                                                     response
 ``core_reset_during KIND ADDR DATA LOW``            request, then a core reset of LOW cycles after
                                                     its last byte; normal or error response
+``ring_reset_late K A D P E DL L K2 A2 D2 X R``     request K (``r`` or ``w``) to A, ``clk``
+                                                    stopped (P = 0) or at P ns, ring reset, then
+                                                    request K2 to A2, which must be answered
+                                                    with X (read) or zero data (write)
 ``error_read ADDR``, ``error_write ADDR DATA``      request that must get the error response
 ``unknown CMD ADDR``                                request with an unknown command byte CMD,
                                                     response 0xFF with zero data
@@ -123,9 +129,9 @@ spacing      3,012   154       -25.0   -26.8          -42.1
 tapset       7,515   388       -25.7   -25.4          -26.2
 correlator   5,544   281       -26.7   -29.8          -47.3
 span         24,008  1,207     -27.1   -28.2          -45.2
-picker       15,873  801       -24.6   -24.2          -30.3
+picker       32,769  1,651     -25.2   -24.2          -36.9
 raw_pick     13,828  693       -27.7   -29.6          -38.5
-resets       5,869   297       -27.0   -30.2          -33.4
+resets       5,869   300       -27.0   -30.2          -33.4
 protocol     5,276   271       -3.4    -27.7          -24.8
 rls          7,600   382       -25.3   -27.2          -54.5
 registers    2,048   111       -28.0   -30.9          -35.0
@@ -147,4 +153,8 @@ reset is made to ``PICK_THRESHOLD`` or ``NLMS_CFG`` and then written again, so t
 samples do not depend on whether it was performed. The vectors never read a map word that a
 window may have written within 200 cycles of a core reset, never write ``PICK_THRESHOLD``
 between ``s_end`` and ``s_end + 2``. A snapshot lands under streaming samples only while NLMS and
-RLS are off, because the model cannot tell which coefficient commits the landing edge has seen.
+RLS are off, because the model cannot tell which coefficient commits the landing edge has seen,
+with one exception: a snapshot that lands inside the slot of sample ``s_end + 256`` with both
+filters on. For it the model gives, for each position that the pick changes, the words of a
+snapshot after sample ``s_end + 255`` and after sample ``s_end + 256``, and the bench accepts
+either set whole (``read_tuple``); the positions that the pick keeps are not read.

@@ -416,19 +416,34 @@ Core reset alone
 
 Ring reset alone
   The parser, the forwarder and ``ring_out`` are cleared, and the core runs on. A request in
-  flight is abandoned without a response. While ``clk`` is stopped or slow, the core can still
-  take the abandoned request from its synchronizer after the reset, and it then performs that
-  access whole and once. The ring side parses each packet into registers of its own and loads
-  the address and write data that the core captures only when it raises a request, so a packet
-  parsed after the reset never changes them.
+  flight is abandoned without a response. While ``clk`` is stopped or slow, the core sees the
+  request line through its synchronizer as it was before the reset: it can still take the
+  abandoned request, and it performs that access whole and once; and it can still finish, and
+  acknowledge, an access that it took before the reset. The ring side parses each packet into
+  registers of its own and loads the address and write data that the core captures only when it
+  raises a request, so a packet parsed after the reset never changes them. It raises the next
+  request only once the core's ready line shows the access sequence back in ``READY`` with the
+  request seen low, so a late acknowledge ends before the next request and never answers it.
 
-The handshake has one request line (ring to core) and one acknowledge line (core to ring).
-The ring side raises the request with the address and data held, the core performs the access
-once and raises the acknowledge with the read data held, the ring side takes the data and drops
-the request, and the core then drops the acknowledge. A reset drives only its own side's line
-low. After a reset each side waits for the other side's line to be low before a new access,
-and the core gives no acknowledge once the request has fallen, so no access is replayed or
-invented when either side is reset at any point of the handshake.
+The handshake has one request line (ring to core), and an acknowledge line and a ready line
+(core to ring), each crossing through ``pimc_sync``. The ring side raises the request with the
+address and data held, the core performs the access once and raises the acknowledge with the
+read data held, the ring side takes the data and drops the request, and the core then drops the
+acknowledge. The core's ready line is high while its access sequence waits in ``READY`` with the
+request seen low, and low from the edge that takes a request until the sequence is back in
+``READY``, and during a core reset and its busy stretch. The ring side raises a request only
+while it sees the ready line high and the acknowledge low, both read at that ring edge. A reset
+drives only its own side's lines low. After a reset the core waits to see the request low before
+a new access, and the ring side waits for the ready line high and the acknowledge low. The core
+gives no acknowledge once it has seen the request fall. With ``clk`` stopped or slow it can
+still acknowledge, at its next edges, a request that fell at a ring reset, but its ready line is
+low until then, so no new request is up and the ring side takes no acknowledge. So no access is
+replayed or invented when either side is reset at any point of the handshake, at any ``clk``
+period and with ``clk`` stopped after any edge of an access, with one exception. If a ring reset
+drops a request that the core's synchronizer has sampled but the core has not yet taken, the core
+takes it at its next edges, with the ready line still high. A next request raised within the
+request and payload wires' delay before that take edge (at most one core period, by the
+constraints) can be captured as a mix of the two requests' address and data.
 
 In ``test_mode`` the reset synchronizers' outputs are held inactive and the SRAM chip enables
 are held low.

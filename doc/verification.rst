@@ -54,6 +54,8 @@ Command                                    Action and check
                                            holds back as needed, so its GAP is a minimum.
 ``read ADDR DATA``                         Ring read. The response must be 0x81 with DATA.
 ``read_either ADDR DATA1 DATA2``           Ring read that may return either value.
+``read_tuple ADDR A0 .. A3 B0 .. B3``      Four ring reads, of ADDR to ADDR + 3. The four words
+                                           must all equal A0 to A3 or all equal B0 to B3.
 ``error_read ADDR``                        Ring read that must get 0xC1 with zero data.
 ``error_write ADDR DATA``                  Ring write that must get 0xC2 with zero data.
 ``forward HOP CMD ADDR DATA``              A packet for another block, or a response. It must leave
@@ -83,6 +85,19 @@ Command                                    Action and check
                                            must get the normal response, and otherwise no packet
                                            may come. A must already hold D, because the first
                                            write may be performed once or not at all.
+``ring_reset_late K A D P E DL L K2 ...``  Fields K A D P E DL L K2 A2 D2 X R. A read
+                                           (K = ``r``) of A or a write (``w``) of D to
+                                           A, with ``clk`` stopped (P = 0) once E of its edges
+                                           have followed the request edge, or running at P ns
+                                           from before that access. ``ring_rst_n`` is first
+                                           sampled low DL ring edges later and stays low for L
+                                           edges. The access K2 to A2 (data D2 for a write)
+                                           starts at the second edge after the reset, and
+                                           ``clk`` restarts, or returns to its period, R ring
+                                           edges after its last byte. The second access must get
+                                           its own response, 0x81 with X or 0x82 with zero data,
+                                           and no other packet may come. For a write, A must
+                                           already hold D.
 ``unknown CMD ADDR``                       A request with command byte CMD, hop count 0 and
                                            all-ones data. The response must be 0xFF with hop
                                            count 0, the address and zero data. CMD must be below
@@ -158,7 +173,12 @@ Run            Content
                held lags and cleared scores; then, after a core reset, branch-0 snapshots around
                two picks that move taps: one in the pause after sample ``s_end + 255``, one after
                the load, and one landing under streaming samples in the last slot before
-               ``s_end + 256`` with NLMS and RLS off
+               ``s_end + 256`` with NLMS and RLS off; then, after a core reset, with CTRL at
+               its reset value, ``CORR_WINDOW`` 256 and ``CORR_SPAN`` 6/6, eight picks that
+               release held taps by a coarse delay moved to lag 8, each with a snapshot landing
+               0, 1, 2, 3, 5, 7, 9 or 11 edges after the sampling edge of sample ``s_end + 256``
+               and no sample after it; every changed position must show what sample
+               ``s_end + 255`` used or the new pair with a zero coefficient
 ``raw_pick``   picks on the raw signal at one sample per branch every 16 cycles, run until a
                converged held tap stays on a map energy that has risen above its score, then
                512 samples more of that branch and its fine snapshot
@@ -170,7 +190,10 @@ Run            Content
                edge or running at 250 ns, each followed by a discarded write to
                ``PICK_THRESHOLD``, and a complete write to ``COMMAND`` with ``clk`` restarted
                between its address and data bytes while the coefficients are converged, so that
-               an unsent ``rls_restart`` would show
+               an unsent ``rls_restart`` would show; then ring resets after a read that the core
+               has taken or is about to take, with ``clk`` stopped after each of edges C1 to
+               C1 + 7 or running at 40 or 250 ns, each followed by a read or a write of
+               ``PICK_THRESHOLD`` that must get its own result, and a read back of each write
 ``protocol``   early samples, missing and stray basis words, a tag mismatch, status clearing,
                delays 0 and 255, saturation at full scale
 ``rls``        convergence, forgetting factors at both ends of the range, a long zero-basis
