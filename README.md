@@ -15,8 +15,12 @@ hidden, with the basis macros at the west end and the map macros at the east end
 
 ## Targets and results
 
-The RTL is that of commit 39bcd77, which corrected three defects of the RTL first frozen at
-dd6e339 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own timing is the flat timing.
+The RTL is that of commit a3c2bc0, which corrected two more defects (a late acknowledge after a
+ring reset with `clk` stopped or slow, and a snapshot inside the slot of sample `s_end + 256`)
+after the three corrected at 39bcd77 in the RTL first frozen at dd6e339 (`runs/rtl_freeze.rst`).
+The figures below are still those of run r29 on the RTL of 39bcd77: the layout of a3c2bc0 (run
+r30) is not yet built or signed off, so the release of a3c2bc0 is open. The block is flat, so
+sign-off's own timing is the flat timing.
 
 The figures below come from run r29 (`runs/release.rst`): `make signoff THREADS=14
 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record --release"` in a fresh clone of 39bcd77
@@ -142,11 +146,16 @@ Open and weaknesses:
   score when firmware moves to the residual source; `clear_scores` does not lower a held tap in
   the span of a raw sweep, which is ranked on its map energy anyway. The 16-channel study of the
   defect was not repeated; `raw_pick` checks the rule bit for bit on one channel;
-- snapshots: inside the slot of sample `s_end + 256` itself, the held set loads one edge after the
-  sample is taken while a new position's coefficient is cleared only when that sample fetches
-  the tap, so a snapshot landing in those few edges can show the new set beside an old
-  coefficient. No run lands a snapshot there, and the model cannot say what such a landing
-  shows. Snapshots under streaming samples are checked only with NLMS and RLS off;
+- snapshots under streaming samples are checked with NLMS and RLS on only inside the slot of
+  sample `s_end + 256`, and there only at the positions that the pick changes (end of `picker`);
+  elsewhere only with both filters off, since the model cannot place coefficient commits within
+  a slot;
+- the ring-reset handshake, by reasoning: if a ring reset drops a request that the core's
+  synchronizer has sampled but the core has not yet taken (`clk` stopped after that edge, or
+  slow), the core takes it at its next edges with its ready line still high. A next request
+  raised within the request and payload wires' delay before that take edge (at most one core
+  period, by the constraints) can be captured as a mix of the two requests. The bench does not
+  reach that window;
 - the stalled-request scenario covers a write to `PICK_THRESHOLD` and a complete write to
   `COMMAND` (seen through the outputs, not a register read); the STATUS clear variant has no run.
 
