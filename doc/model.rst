@@ -97,10 +97,11 @@ Command                                             Meaning
                                                     response
 ``core_reset_during KIND ADDR DATA LOW``            request, then a core reset of LOW cycles after
                                                     its last byte; normal or error response
-``ring_reset_late K A D P E DL L K2 A2 D2 X R``     request K (``r`` or ``w``) to A, ``clk``
+``ring_reset_late K A D P E DL L K2 A2 D2 X R T``   request K (``r`` or ``w``) to A, ``clk``
                                                     stopped (P = 0) or at P ns, ring reset, then
                                                     request K2 to A2, which must be answered
-                                                    with X (read) or zero data (write)
+                                                    with X (read) or zero data (write), within
+                                                    T ring cycles of its last byte if T > 0
 ``error_read ADDR``, ``error_write ADDR DATA``      request that must get the error response
 ``unknown CMD ADDR``                                request with an unknown command byte CMD,
                                                     response 0xFF with zero data
@@ -129,7 +130,7 @@ spacing      3,012   154       -25.0   -26.8          -42.1
 tapset       7,515   388       -25.7   -25.4          -26.2
 correlator   5,544   281       -26.7   -29.8          -47.3
 span         24,008  1,207     -27.1   -28.2          -45.2
-picker       32,769  1,651     -25.2   -24.2          -36.9
+picker       36,865  1,857     -25.2   -24.2          -36.9
 raw_pick     13,828  693       -27.7   -29.6          -38.5
 resets       5,869   300       -27.0   -30.2          -33.4
 protocol     5,276   271       -3.4    -27.7          -24.8
@@ -157,4 +158,5 @@ RLS are off, because the model cannot tell which coefficient commits the landing
 with one exception: a snapshot that lands inside the slot of sample ``s_end + 256`` with both
 filters on. For it the model gives, for each position that the pick changes, the words of a
 snapshot after sample ``s_end + 255`` and after sample ``s_end + 256``, and the bench accepts
-either set whole (``read_tuple``); the positions that the pick keeps are not read.
+either set whole (``read_tuple``); the positions that the pick keeps are not read. That sample
+follows a sample of the other branch, so that every bank write of ``s_end + 255`` is done.

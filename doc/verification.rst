@@ -85,7 +85,7 @@ Command                                    Action and check
                                            must get the normal response, and otherwise no packet
                                            may come. A must already hold D, because the first
                                            write may be performed once or not at all.
-``ring_reset_late K A D P E DL L K2 ...``  Fields K A D P E DL L K2 A2 D2 X R. A read
+``ring_reset_late K A D P E DL L K2 ...``  Fields K A D P E DL L K2 A2 D2 X R T. A read
                                            (K = ``r``) of A or a write (``w``) of D to
                                            A, with ``clk`` stopped (P = 0) once E of its edges
                                            have followed the request edge, or running at P ns
@@ -96,8 +96,9 @@ Command                                    Action and check
                                            ``clk`` restarts, or returns to its period, R ring
                                            edges after its last byte. The second access must get
                                            its own response, 0x81 with X or 0x82 with zero data,
-                                           and no other packet may come. For a write, A must
-                                           already hold D.
+                                           starting at most T ring cycles after its last byte
+                                           if T is above 0, and no other packet may come. For
+                                           a write, A must already hold D.
 ``unknown CMD ADDR``                       A request with command byte CMD, hop count 0 and
                                            all-ones data. The response must be 0xFF with hop
                                            count 0, the address and zero data. CMD must be below
@@ -174,10 +175,10 @@ Run            Content
                two picks that move taps: one in the pause after sample ``s_end + 255``, one after
                the load, and one landing under streaming samples in the last slot before
                ``s_end + 256`` with NLMS and RLS off; then, after a core reset, with CTRL at
-               its reset value, ``CORR_WINDOW`` 256 and ``CORR_SPAN`` 6/6, eight picks that
+               its reset value, ``CORR_WINDOW`` 256 and ``CORR_SPAN`` 6/6, ten picks that
                release held taps by a coarse delay moved to lag 8, each with a snapshot landing
-               0, 1, 2, 3, 5, 7, 9 or 11 edges after the sampling edge of sample ``s_end + 256``
-               and no sample after it; every changed position must show what sample
+               0 to 7, 9 or 11 edges after the sampling edge of sample ``s_end + 256``, which
+               follows a sample of branch 1, and no sample after it; every changed position must show what sample
                ``s_end + 255`` used or the new pair with a zero coefficient
 ``raw_pick``   picks on the raw signal at one sample per branch every 16 cycles, run until a
                converged held tap stays on a map energy that has risen above its score, then
@@ -193,7 +194,10 @@ Run            Content
                an unsent ``rls_restart`` would show; then ring resets after a read that the core
                has taken or is about to take, with ``clk`` stopped after each of edges C1 to
                C1 + 7 or running at 40 or 250 ns, each followed by a read or a write of
-               ``PICK_THRESHOLD`` that must get its own result, and a read back of each write
+               ``PICK_THRESHOLD`` that must get its own result, and a read back of each write;
+               and map reads abandoned while the core waits for the map, with ``clk`` at 100 ns,
+               whose next read must be answered within a ring-cycle limit one core period short
+               of what a ready line rising one edge late would give
 ``protocol``   early samples, missing and stray basis words, a tag mismatch, status clearing,
                delays 0 and 255, saturation at full scale
 ``rls``        convergence, forgetting factors at both ends of the range, a long zero-basis

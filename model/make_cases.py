@@ -250,7 +250,7 @@ class Run:
             address, data, period, edges, low, next_address, next_data, count, restart))
 
     def ring_reset_late(self, kind, address, data, period, edges, delay, low, next_kind, next_address,
-                        next_data, restart):
+                        next_data, restart, limit=0):
         # the abandoned access may be performed or not, so a write must leave its register as it is
         if kind == 'w':
             assert self.model.read(address) == data
@@ -260,9 +260,9 @@ class Run:
             self.apply_write(next_address, next_data)
         else:
             expected = self.model.read(next_address)
-        self.ring('ring_reset_late %s %04x %08x %d %d %d %d %s %04x %08x %08x %d' % (
+        self.ring('ring_reset_late %s %04x %08x %d %d %d %d %s %04x %08x %08x %d %d' % (
             kind, address, data if kind == 'w' else 0, period, edges, delay, low, next_kind, next_address,
-            next_data if next_kind == 'w' else 0, expected, restart))
+            next_data if next_kind == 'w' else 0, expected, restart, limit))
 
     def core_reset(self, offset, low):
         assert self.slack == 0 and offset >= 1
@@ -323,9 +323,10 @@ class Run:
         taps = self.model.branches[branch]
         assert taps.load is not None and taps.load[0] == taps.count
         before = self.fine_words(branch)
-        self.lines.append('landing 1 %d 0003 %08x' % (offset, 0x10 << branch))
         rx, basis = stimulus.next(branch)
         self.sample(branch, rx, basis)
+        self.lines[-1]['anchor'] = True
+        self.place_landing(dict(address=0x0003, data=0x10 << branch, offset=offset))
         after = self.fine_words(branch)
         changed = [k for k in range(8) if (before[k][2] ^ after[k][2]) & 0x800001FF]
         assert changed and all(after[k][:2] == [0, 0] for k in changed)
@@ -847,16 +848,18 @@ def load_slot(run):
 
     # coarse delay 3 of branch 0 moves between lag 3, which releases no fine lag of the span,
     # and lag 8, which releases the held taps at lags 6 to 10 so that their positions change
-    for offset in [0, 1, 2, 3, 5, 7, 9, 11]:
+    # The write's packet streams under the samples before s_end + 256, which is held back only as
+    # far as the landing needs, and which follows a sample of branch 1 as in full-rate
+    # alternating traffic. (Right after s_end + 255 of its own branch, the last bank writes of
+    # s_end + 255 may still be due, which a sample-level model can't place.)
+    for offset in [0, 1, 2, 3, 4, 5, 6, 7, 9, 11]:
         run.write(0x0013, 3 | (1 << 8))
         advance(run, stimulus, branch.count + 700, (0, 1))
         run.write(0x0013, 8 | (1 << 8))
         to_load()
-        if run.pattern_position % 2 == 1:
-            run.traffic(stimulus, [1])
-            run.pattern_position += 1
+        run.traffic(stimulus, [1])
         run.snapshot_in_load_slot(stimulus, 0, offset)
-        run.pattern_position += 1
+        run.pattern_position += 2
 
 
 def raw_pick(run):
@@ -1151,6 +1154,13 @@ def late_acknowledge(run):
         run.ring_reset_late('r', 0x0005, 0, period, 2, 1, 3, 'w', 0x000A, 0x0042, 0)
         run.read(0x000A)
     run.read(0x0005)
+
+    # a map read abandoned while the core waits for the map, clk at 100 ns: the ready line rises
+    # at the edge that returns the sequence to READY, so the next read is raised within a few
+    # ring cycles of it and answered within the limit (one core period later would exceed it)
+    for edges, limit in ((2, 96), (3, 86), (4, 76)):
+        for delay in (0, 2):
+            run.ring_reset_late('r', 0x1000, 0, 100, edges, delay, 2, 'r', 0x000A, 0, 100, limit - delay // 2)
 
 
 def registers(run):

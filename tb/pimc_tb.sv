@@ -673,11 +673,12 @@ module pimc_tb;
   // reset is held low for LOW cycles. The next access is sent as soon as the ring side is out
   // of reset, and clk restarts or runs at its usual period again RESTART ring cycles after its
   // last byte. The first access gets no response; the next one is answered with its own
-  // result: EXPECTED for a read, zero data for a write.
+  // result: EXPECTED for a read, zero data for a write. A LIMIT above 0 is the most ring cycles
+  // from the next access's last byte to the start of its response.
   task automatic ring_reset_late(string kind, logic [15:0] address, logic [31:0] data, longint period,
                                  longint edges, longint delay, longint low, string next_kind,
                                  logic [15:0] next_address, logic [31:0] next_data,
-                                 logic [31:0] expected, longint restart);
+                                 logic [31:0] expected, longint restart, longint limit);
     real    usual_ns;
     longint last_edge;
     bit     received;
@@ -715,6 +716,10 @@ module pimc_tb;
                                       (next_kind == "w") ? 32'h0 : expected)) begin
       fail($sformatf("ring cycle %0d: %s %h after an abandoned access, got %s", packet.start, next_kind,
                      next_address, packet_text(packet)));
+    end
+    if (received && limit > 0 && packet.start > last_edge + limit) begin
+      fail($sformatf("ring cycle %0d: response to %s %h began %0d ring cycles after its last byte, limit %0d",
+                     packet.start, next_kind, next_address, packet.start - last_edge, limit));
     end
     ring_quiet("the access after an abandoned one");
     @(posedge clk);
@@ -850,7 +855,7 @@ module pimc_tb;
       "ring_reset_during": return 6;
       "core_reset_during": return 5;
       "ring_reset_stalled": return 10;
-      "ring_reset_late": return 13;
+      "ring_reset_late": return 14;
       "error_read": return 2;
       "unknown", "overrun": return 3;
       "end": return 1;
@@ -974,7 +979,7 @@ module pimc_tb;
       "ring_reset_late": ring_reset_late(words[1], 16'(hex(words[2])), 32'(hex(words[3])), decimal(words[4]),
                                          decimal(words[5]), decimal(words[6]), decimal(words[7]), words[8],
                                          16'(hex(words[9])), 32'(hex(words[10])), 32'(hex(words[11])),
-                                         decimal(words[12]));
+                                         decimal(words[12]), decimal(words[13]));
       "ring_reset_stalled": ring_reset_stalled(16'(hex(words[1])), 32'(hex(words[2])), decimal(words[3]),
                                                decimal(words[4]), decimal(words[5]), 16'(hex(words[6])),
                                                32'(hex(words[7])), decimal(words[8]), decimal(words[9]));

@@ -147,9 +147,12 @@ Open and weaknesses:
   the span of a raw sweep, which is ranked on its map energy anyway. The 16-channel study of the
   defect was not repeated; `raw_pick` checks the rule bit for bit on one channel;
 - snapshots under streaming samples are checked with NLMS and RLS on only inside the slot of
-  sample `s_end + 256`, and there only at the positions that the pick changes (end of `picker`);
-  elsewhere only with both filters off, since the model cannot place coefficient commits within
-  a slot;
+  sample `s_end + 256`, and there only at the positions that the pick changes and with that
+  sample following one of the other branch (end of `picker`); elsewhere only with both filters
+  off, since the model cannot place coefficient commits within a slot. Right after `s_end + 255`
+  of the same branch, that sample's last bank writes can still come after the load, and only
+  the restart condition of the zero-reading flag keeps them from ending it; no run reaches that
+  case, and a mutant that drops the condition passes every run;
 - the ring-reset handshake, by reasoning: if a ring reset drops a request that the core's
   synchronizer has sampled but the core has not yet taken (`clk` stopped after that edge, or
   slow), the core takes it at its next edges with its ready line still high. A next request
