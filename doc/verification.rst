@@ -267,16 +267,16 @@ signoff/pimc.toml --only coverage``), against a bar of 90% for each. No exclusio
 ======== ============== =====
 Measure  Covered        Share
 ======== ============== =====
-Lines    1,893 of 1,918 98.7%
-Branches 704 of 724     97.2%
+Lines    1,906 of 1,925 99.0%
+Branches 712 of 728     97.8%
 ======== ============== =====
 
 The points left fall into three groups. The arms of ``pimc_product_pkg`` that end in a ``return``
 are taken in every run, but Verilator places their counters after the jump, so they never count. The unused state codes of ``pimc_regs`` and ``pimc_ring_if``, byte position 0 in the
 payload case, which ``parse`` excludes, and the hold arm of the divider, whose clock gate opens
 only on start, busy or reset, are unreachable by construction. The ring side's ``WAIT_ARM`` state
-is not reached at the specified clocks, because the core drops its acknowledge long before the
-ring side can accept another request. A core that leaves its reset stretch while the request is
+is reached only after a ring reset with ``clk`` stopped or slow (end of ``resets``), and never
+while the core is in reset, so its error arm is not taken. A core that leaves its reset stretch while the request is
 still high needs a core reset placed within a few cycles of a handshake edge, and no run places
 one there. An access that finishes after its request has fallen is reached only in the stalled-request
 part of ``resets``.
@@ -285,7 +285,7 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic (``signoff run
-signoff/pimc.toml -j 3 --only bench,mutants``). At commit c156b9f the bench catches 28 of 30 (two
+signoff/pimc.toml -j 3 --only bench,mutants``). At commit 495bfd4 the bench catches 28 of 30 (two
 others proved equivalent) and 20 of 20 (two others set aside: a RAM's idle pins and scan mode).
 Two survive, and each was traced through the RTL:
 
@@ -309,7 +309,11 @@ Mutant 109 (``sample_branch`` stuck at 1 in the branch-0 clear of ``start_delay`
 the bench could land a ring write between a block's last sample and the branch's next, at most 10
 cycles later. The ``landing`` writes of ``tapset`` now catch it. The same writes were run with the
 bench's landing rule moved one edge early and one edge late, and both fail ``tapset``, so the rule
-holds to the cycle. The numbers of the draw move when the RTL changes.
+holds to the cycle. Mutant 27 of the draw at commit a3c2bc0 (``map_read_acknowledge`` stuck at 0
+in the logic of ``u_regs.ready``, which raises the ready line one core edge late after a map
+read) survived until ``ring_reset_late`` took a limit on the response time; the map-read
+scenarios at the end of ``resets`` now catch it by 10 ring cycles. The numbers of the draw move
+when the RTL changes.
 
 Netlists
 --------

@@ -23,8 +23,30 @@ with a later packet's address  and loads the payload only when it raises a    ``
                                request
 ============================== ============================================== ================
 
-Synthesis of the changed RTL (commit 39bcd77, run r29) gave 106,674 cells. The frozen RTL is now
-that of commit 39bcd77; later commits change tests, documents and the flow only.
+Synthesis of the changed RTL (commit 39bcd77, run r29) gave 106,674 cells.
+
+The RTL changed a second time, at commit a3c2bc0, for two more defects, each with a bench
+scenario that fails on the RTL of 2552d5b and passes after the change (vectors of commit 495bfd4):
+
+============================== ============================================== ================
+Defect                         Change                                         Scenario
+============================== ============================================== ================
+after a ring reset with        the core drives a ready line (READY with the   end of
+``clk`` stopped or slow, the   request seen low) through a new ``pimc_sync``; ``resets``
+late acknowledge of the        the ring side raises a request only while it   (``ring_reset_``
+abandoned request answered the sees ready high and acknowledge low            ``late``)
+next one
+a snapshot in the slot of      the snapshot source reads a changed position's end of
+sample ``s_end + 256`` showed  coefficient as zero from the held-set load     ``picker``
+the new pair beside the old    until the position's restart write             (``read_tuple``)
+coefficient
+============================== ============================================== ================
+
+Before the change the resets run failed with 17 mismatches (a read answered with the abandoned
+read's data ``00000008``, a write answered 0x82 with nonzero data and not performed) and the
+picker run with 20 (the old coefficient beside a changed position). Synthesis of the changed RTL
+(run r30) gave 107,030 cells. The frozen RTL is now that of commit a3c2bc0; later commits change
+tests, documents, records and the flow only.
 
 The outline that 54% starting utilization gave is fixed with the RTL:
 
@@ -37,17 +59,21 @@ core area                    36,590.7 um2
 ``CORR_LAGS``                4
 ============================ ========================================
 
-Coverage and mutants, from sign-off's function checks on the changed RTL (``make function`` at
-commit c156b9f):
+Coverage and mutants, from sign-off's function checks on the changed RTL (``signoff run
+signoff/pimc.toml --only lock,design,bench,coverage,mutants`` at commit 495bfd4):
 
 ============================ ============ ============
 Check                        Bar          Measured
 ============================ ============ ============
-lines                        90%          98.70%
-branches                     90%          97.24%
+lines                        90%          99.01%
+branches                     90%          97.80%
 mutants, all modules         26 of 30     28 of 30
 mutants, control logic       14 of 20     20 of 20
 ============================ ============ ============
+
+The same checks at commit a3c2bc0 left a third survivor, ``map_read_acknowledge`` stuck at 0 in
+the logic of ``u_regs.ready`` (the ready line rises one core edge late after a map read). The
+response-time limit of ``ring_reset_late`` (commit 495bfd4) catches it.
 
 No coverage exclusion is configured. The uncovered lines are listed in ``doc/verification.rst``.
 From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs
