@@ -38,7 +38,7 @@ View                    Content
 ======================= ===========================================================================
 
 ``make read-views`` reads these views against the design (``scripts/read_views.py``); its report
-for run r29 is in ``runs/handoff.rst``. In r29's LEF the size equals the die, every signal pin
+for run r30 is in ``runs/handoff.rst``. In r30's LEF the size equals the die, every signal pin
 lies on its planned edge at the layer and position of the pin-order view, the obstruction covers
 the whole die on M1 to M9 and the implant layers, and the supply pins are on M9 alone (10 VDD and
 12 VSS straps). The M9 obstruction covers the M9 supply straps as well: a top router that will
@@ -60,14 +60,14 @@ Port budgets
 
 The block assumes these budgets, counted from the mean arrival of ``clk`` at its flops
 (``constraints/pimc.sdc``), and its sign-off times them in both modes. From the SS model of
-r29 (``runs/handoff.rst``), with the mean flop arrival of 342.0 ps after the ``clk`` pin:
+r30 (``runs/handoff.rst``), with the mean flop arrival of 365.2 ps after the ``clk`` pin:
 
 ================= ============= ============================================== ===============
-Ports             Budget        SS model, r29                                  Outside time
+Ports             Budget        SS model, r30                                  Outside time
 ================= ============= ============================================== ===============
-``basis_*`` (66)  input 376 ps  worst setup -70.2 ps at the pin                669.2 ps
-``rx_*`` (34)     input 470 ps  worst setup -42.9 ps at the pin                641.9 ps
-``cancel_*`` (34) output 424 ps worst clock-to-output 484.4 ps at 4 fF        798.6 ps
+``basis_*`` (66)  input 376 ps  worst setup -4.1 ps at the pin                 579.9 ps
+``rx_*`` (34)     input 470 ps  worst setup 3.8 ps at the pin                  572.0 ps
+``cancel_*`` (34) output 424 ps worst clock-to-output 429.1 ps at 4 fF         877.1 ps
 ``ring_*``        4 ns          on ``ring_clk``, 100 MHz                       -
 ================= ============= ============================================== ===============
 
@@ -80,21 +80,21 @@ takes the difference off these figures.
 Clock insertion and skew
 ------------------------
 
-From ``make metrics`` on the routed layout of r29 (late arrivals at SS, early ones at FF):
+From ``make metrics`` on the routed layout of r30 (late arrivals at SS, early ones at FF):
 
 ========================= ==================================== ====================================
 Sinks                     SS                                   FF
 ========================= ==================================== ====================================
-``clk`` flops (18,865)    320.3 to 377.8 ps, mean 342.0,       153.0 to 184.9 ps, mean 163.9,
-                          skew 57.4 ps                         skew 31.9 ps
-``clk`` SRAM pins (6)     213.8 to 238.6 ps                    109.2 to 120.4 ps
-``ring_clk`` flops (156)  146.5 to 159.6 ps, mean 154.5,       66.3 to 70.9 ps, mean 69.2,
-                          skew 13.1 ps                         skew 4.6 ps
+``clk`` flops (18,883)    317.4 to 406.3 ps, mean 365.2,       152.0 to 195.7 ps, mean 175.6,
+                          skew 89.0 ps                         skew 43.6 ps
+``clk`` SRAM pins (6)     246.7 to 270.3 ps                    121.1 to 139.2 ps
+``ring_clk`` flops (157)  155.7 to 162.1 ps, mean 158.7,       68.9 to 73.5 ps, mean 70.8,
+                          skew 6.4 ps                          skew 4.6 ps
 ========================= ==================================== ====================================
 
 The top's tree should present the ``clk`` pin of both instances at the same time and balance its
-own registers that talk to the block against the block's mean flop arrival (342.0 ps at SS,
-163.9 ps at FF after the pin). The SRAM pins lead the flops around them on purpose
+own registers that talk to the block against the block's mean flop arrival (365.2 ps at SS,
+175.6 ps at FF after the pin). The SRAM pins lead the flops around them on purpose
 (specification, Clocks and margins). The Liberty models carry the insertion in their arcs, and
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins.
 
@@ -192,8 +192,8 @@ VSS    15.74 + 50 i, i = 0 to 5        7.57 + 50 j, j = 0 to 2
 The SoC must place the bumps on these sites over both instances, or the block's drop figure does
 not hold.
 
-Run r29's sign-off gives 62.24 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
-of 2.29% on VDD and 1.25% on VSS from these sites, 76% and 42% of the 3% limit. All three are
+Run r30's sign-off gives 62.41 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
+of 2.31% on VDD and 1.14% on VSS from these sites, 77% and 38% of the 3% limit. All three are
 estimates on the SRAM's typical-only model.
 
 The specification's limit of 3% per rail covers the drop inside the block, from the bumps to the
@@ -205,7 +205,7 @@ Pin order
 
 Pins are placed by the floorplan script (``flow/floorplan.tcl``); ``pimc_pins.txt`` lists every
 pin with its edge, layer and centre. West and east pins are on M4, north and south pins on M5,
-each 0.096 um from the next. In r29 (the same as in r27):
+each 0.096 um from the next. In r30 (the same as in r29 and r27):
 
 ====== ======================================================================================
 Edge   Pins, in order
@@ -230,8 +230,8 @@ Scan
 ----
 
 Every flop is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]`` (``doc/scan.rst``):
-chains 0 to 4 hold 2,378 flops and chains 5 to 7 hold 2,377 each (r29). Chain 7 starts with the
-156 ``ring_clk`` flops, then passes the lockup latch ``scan_lockup_latch`` (clocked by ``ring_clk``)
+each chain holds 2,380 flops (r30). Chain 7 starts with the
+157 ``ring_clk`` flops, then passes the lockup latch ``scan_lockup_latch`` (clocked by ``ring_clk``)
 and goes on through ``clk`` flops; chains 0 to 6 hold ``clk`` flops only. In shift, ``scan_en``
 and ``test_mode`` are high and both clocks run at 100 MHz (``pimc_shift.sdc``); in use both are
 tied low. The chains and the lockup latch are the same in both instances.
@@ -242,4 +242,4 @@ Latency
 The latency from a receive sample at ``rx_*`` to its cancelled sample at ``cancel_*`` is fixed at
 16 ``clk`` cycles for every sample and setting, within the specification's limit of 18.
 ``make netlist-latency`` runs the twelve bench runs on the final netlist and found 16 cycles in
-all of them in r29; the check fails on a netlist whose cancelled outputs leave one cycle late.
+all of them in r30; the check fails on a netlist whose cancelled outputs leave one cycle late.

@@ -322,8 +322,8 @@ Sign-off's gate-level check runs every bench run on ``files.synth`` and on the f
 three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
 gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
 In the whole sign-off runs r20, r25 and r27 (the last two through the ECO stage) both netlists
-pass (22 of 22 items), and in r29, with twelve runs, 24 of 24; ``make netlist-latency`` gives 16
-cycles in every run on each final netlist (11 runs before r29, 12 in r29).
+pass (22 of 22 items), and in r29 and r30, with twelve runs, 24 of 24; ``make netlist-latency``
+gives 16 cycles in every run on each final netlist (11 runs before r29, 12 since).
 
 Sign-off's ``equiv`` check proves the final netlist equal to the synthesized one, register by
 register (6 of 6 items). Its ``rtl`` check compares the final netlist with the RTL and passes 7 of

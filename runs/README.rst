@@ -365,11 +365,24 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after six passes, 0 after five ECO passes
      - 121,996
      - 59.72 %
+   * - r30
+     - a3c2bc0, ``make signoff`` in a fresh clone, empty build folder, with ``--record``; sign-off
+       with ``--release`` on that build from a clone of fc04d9b
+     - 4
+     - every stage to GDS and views through the ECO stage (1,673 nets routed again); whole
+       sign-off runs
+     - +19.0 (sign-off, extracted)
+     - 0
+     - +21.3 / +9.0 (sign-off)
+     - 0
+     - 0 after six passes, 0 after six ECO passes
+     - 122,677
+     - 59.87 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
 timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r26), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20), ``clean_eco.rst`` (r27), ``closure.rst`` (t1, e2, the closure trials, and r28),
-``release.rst`` (r29, the release run),
+``release.rst`` (r30 and r29, the release runs),
 ``handoff.rst`` (the views read).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r27.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r30.
