@@ -1,12 +1,123 @@
-Release run r29
-===============
+Release runs
+============
+
+Run r30
+-------
+
+Run r30 builds the block with the RTL of commit a3c2bc0 (the core's ready line for ring requests
+after a ring reset, and the snapshot that reads a changed position's coefficient as zero until its
+restart write) from an empty build folder to GDS and views, at the fixed 280.26 x 140.13 um
+outline, and runs the whole sign-off. No ECO on an earlier database was made: the RTL change
+went through every stage.
+
+The chain is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record"``
+in a fresh clone of a3c2bc0 with an empty build folder, started at 05:49 UTC. The later commits
+(495bfd4 and after) change the bench, the vectors, documents and records only; no stage reads
+them. The release sign-off and the own checks were then run on the same build from a clone of
+fc04d9b, whose ``build`` link named that build folder, so that they used the final vectors and
+compared with the record that r30 had written.
+
+Wall time and peak memory from GNU time (``make stage-times``), at 14 threads:
+
+=============== ========= ============ ==============================================================
+Stage           Wall      Peak memory  Result
+=============== ========= ============ ==============================================================
+synthesis       2.0 min   1.56 GB      107,030 cells (106,674 in r29)
+floorplan       0.2 min   0.70 GB      fixed outline
+grid            1.3 min   1.24 GB
+global place    1.5 min   0.70 GB
+placement       4.1 min   1.82 GB      setup +9.4 ps at SS, hold 13.5 / -12.1 ps (SS / FF) before
+                                       the tree; placement parasitics
+clock trees     11.1 min  2.42 GB      setup -28.8 ps at SS (``u_input.sample_branch_reg`` to
+                                       ``u_coarse_filter.selected_delta[22]_reg``, through three
+                                       hold buffers), hold 15.5 / -12.1 ps
+route           82.6 min  43.14 GB     global route 30 s; setup -68.0 ps before and +15.0 ps after
+                                       its repair, 300 hold buffers; detailed route 4,482 s, 0
+                                       violations after 6 passes (first pass 26,213 markers);
+                                       routed: setup +18.7 ps, hold 16.2 / 1.9 ps
+ECO repair      6.1 min   3.44 GB      four rounds (below); 1,673 nets routed again, the
+                                       scan-enable nets among them
+ECO router      52.9 min  41.58 GB     first attempt: 9,479, 1,339, 67, 11, 3 and 0 violations in
+                                       six passes; no ``DRT-1231``
+slew ECO        1.4 min   2.40 GB      setup +19.0 ps, hold 21.3 / 9.1 ps
+final, GDS      0.8 min   1.70 GB
+views           3.2 min   1.92 GB      Liberty at SS, TT and FF in a session each, pin order
+all stages      167.0 min
+=============== ========= ============ ==============================================================
+
+The ECO stage's repair loop, judged on the route stage's SPEF after each round::
+
+    round 1: setup SS / hold SS / hold FF 18.7 / 21.7 / 10.0 ps on the resizer's parasitics,
+             18.7 / 21.7 / 7.4 ps on the extracted ones, 32 capture pins short of 10.0 ps
+    round 2: ... 18.7 / 21.7 / 8.1 ps, extracted 18.7 / 21.7 / 7.4 ps, 32 pins with extra uncertainty
+    round 3: ... 18.7 / 21.7 / 5.7 ps, extracted unchanged
+    round 4: ... 18.7 / 21.7 / 10.0 ps, extracted 18.7 / 21.7 / 9.4 ps, 1 pin short
+
+The per-pin raise moved the extracted FF hold from 7.4 to 9.4 ps in round 4; one pin stays short
+of the 10 ps target, and sign-off reads +9.0 ps.
+
+Sign-off and own checks:
+
+========================================================= =========================================
+Command                                                   Last line
+========================================================= =========================================
+``signoff run signoff/pimc.toml -j 14 --record``          ``SIGNOFF PASS pimc: 27 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults, record``
+``signoff run signoff/pimc.toml -j 14 --release``         ``SIGNOFF PASS pimc: 28 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults``
+========================================================= =========================================
+
+The recording run, in the chain's clone of a3c2bc0, took 26 minutes and wrote
+``runs/signoff.csv``. The release run ran from the clone of fc04d9b on the same build.
+The release run's record check passed 17 of 17 figures. A first release run ended
+``SIGNOFF FAIL`` on ``routing`` alone (27 passed): its router was stopped by the memory watchdog
+(exit -15), after ``make own-checks`` in the second clone, run with the default thread count,
+found the ECO stage's digest changed (``ECO_THREADS`` 8 against 14) and began the ECO stage
+again in the shared build folder. That make was stopped before it wrote any database that
+sign-off reads (``eco.odb``, ``final.*`` and the views keep their times from the chain), but the
+ECO stage's logs and reports in the build folder were overwritten; the figures above were read
+before. The release run was then repeated alone and passed.
+Lock is not applicable in a clone, which has no ``../shared/lock``. ``signoff/pending`` is empty.
+
+Main figures (recording run):
+
+================================ ==================================================================
+Figure                           r30
+================================ ==================================================================
+setup, SS, ``func``              +19.0 ps, ``u_rls_update.high_b[22]_reg`` to
+                                 ``u_rls_update.row_sum[395]_reg``
+hold, SS / TT / FF               +21.3 / +15.2 / +9.0 ps, scan-in steps
+data slew                        0.232 ns at SS (limit 0.25)
+clock slew                       31.7 ps at TT (limit 60)
+port skew, ``clk``               30.6 ps at SS (limit 47.05)
+static drop                      VDD 2.31%, VSS 1.14% (estimates)
+power                            62.41 mW at TT, ``workload`` (estimate)
+gate-level simulation            24 of 24 (12 runs on each netlist, four starts each)
+equivalence                      ``equiv`` 6 of 6 proved; ``rtl`` 7 of 7, 11 of 58,104 points on
+                                 random runs of 20,000 cycles
+cells                            107,024 synthesized (sign-off); sign-off ``size`` 1.0088e5
+                                 without buffers and ties; 122,677 routed (``make metrics``)
+DRC                              clean on 87 of 435 windows
+================================ ==================================================================
+
+The own checks of the chain (``build/pimc/logs/own_checks.txt``) all passed: metrics, scan shift
+(eight chains of 2,380 flops), four-state simulation, netlist latency (16 cycles in all 12 runs),
+views reading (``handoff.rst``), and the must-fail case of each, with the stage-times case.
+``python3 scripts/netlist_latency.py`` on the final netlist with the vectors of fc04d9b gave 16
+cycles in all 12 runs. ``make ci`` passed through ``.ci/run`` with an empty home on a fresh
+clone of f0f9783 in 10.1 minutes.
+
+Run r29
+-------
 
 Run r29 builds the block with the three RTL corrections of commit 39bcd77 (the picker's rule on
 the raw source, the snapshot of a waiting tap set, and the ring request payload) from an empty
 build folder to GDS and views, and runs the whole sign-off with the release bars.
 
 Command and commits
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The run is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record
 --release"`` in a fresh clone of commit 39bcd77 with an empty build folder, started at 23:55:57 UTC.
@@ -16,7 +127,7 @@ stage before the ECO stage reads any of them, so every stage through routing was
 same inputs as at e4237ce, and the ECO stage and everything after it ran from e4237ce's files.
 
 Stages
-------
+~~~~~~
 
 Wall time and peak memory from GNU time (``make stage-times``), at 14 threads:
 
@@ -47,7 +158,7 @@ all stages      235.2 min
 =============== ========= ============ ==============================================================
 
 ECO stage
----------
+~~~~~~~~~
 
 The repair loop judged its margins on the route stage's SPEF after each round::
 
@@ -70,7 +181,7 @@ Every scan-enable net was opened with the repaired nets, and the ECO router fini
 first attempt without a ``DRT-1231`` stop, so the make rule's retry did not run.
 
 Sign-off and own checks
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The run asked sign-off for ``--record --release`` in one run, which it refuses::
 
