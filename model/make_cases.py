@@ -264,6 +264,18 @@ class Run:
             kind, address, data if kind == 'w' else 0, period, edges, delay, low, next_kind, next_address,
             next_data if next_kind == 'w' else 0, expected, restart, limit))
 
+    def ring_reset_take(self, address, edges, low, next_kind, next_address, next_data, period, lead):
+        # the dropped read changes nothing; the next access is performed once
+        self.model.ring_reset()
+        expected = 0
+        if next_kind == 'w':
+            self.apply_write(next_address, next_data)
+        else:
+            expected = self.model.read(next_address)
+        self.ring('ring_reset_take %04x %d %d %s %04x %08x %08x %d %d' % (
+            address, edges, low, next_kind, next_address, next_data if next_kind == 'w' else 0, expected,
+            period, lead))
+
     def core_reset(self, offset, low):
         assert self.slack == 0 and offset >= 1
         last = self.last_edge + offset
@@ -1163,6 +1175,40 @@ def late_acknowledge(run):
             run.ring_reset_late('r', 0x1000, 0, 100, edges, delay, 2, 'r', 0x000A, 0, 100, limit - delay // 2)
 
 
+def dropped_before_take(run):
+    run.write(0x000A, 319)
+
+    # a map read whose request the core's synchronizer holds with clk stopped after C1 or C1 + 1,
+    # dropped by a ring reset; clk restarts so that the late take edge C1 + 2 falls 60 to 1,800 ps
+    # before the next request rises, and the map answers only after that request has risen
+    for edges in (1, 2):
+        for lead in (60, 400, 1000, 1800):
+            run.ring_reset_take(0x10F4, edges, 2, 'r', 0x000A, 0, 0, lead)
+        for lead, data in ((60, 35507), (1800, 0x1234)):
+            run.ring_reset_take(0x10F4, edges, 2, 'w', 0x000A, data + edges, 0, lead)
+            run.read(0x000A)
+
+    # the same with the next request raised 300 ps before the take edge, so that the core takes it
+    run.ring_reset_take(0x10F4, 1, 2, 'r', 0x000A, 0, 0, -300)
+    run.ring_reset_take(0x10F4, 2, 2, 'w', 0x000A, 0x0141, 0, -300)
+    run.read(0x000A)
+
+    # a register read in place of the map read, which decides at C1 + 4
+    run.ring_reset_take(0x0005, 1, 2, 'r', 0x000A, 0, 0, 60)
+    run.ring_reset_take(0x0005, 2, 2, 'w', 0x000A, 0x0140, 0, 1800)
+    run.read(0x000A)
+
+    # clk at 100 ns with no stop: the ring reset drops the read right after C1, and the next
+    # request rises at the first or second ring edge after C1 + 2; at 250 ns also after C1 + 1
+    for period, edges in ((100, 1), (250, 1), (250, 2)):
+        for lead in (0, 10000):
+            run.ring_reset_take(0x10F4, edges, 2, 'r', 0x000A, 0, period, lead)
+            run.ring_reset_take(0x10F4, edges, 2, 'w', 0x000A, 0x8AB0 + period + 2 * edges + lead // 10000, period,
+                                lead)
+            run.read(0x000A)
+    run.read(0x0005)
+
+
 def registers(run):
     stimulus = Stimulus(20, [[(0, 0, gain(0.3, 0.1)), (9, 1, gain(0.1, -0.1))],
                              [(1, 0, gain(0.2, -0.2)), (12, 0, gain(0.1, 0.1))]])
@@ -1302,6 +1348,7 @@ def resets_run(run):
     run.core_reset(1, 40)
     stalled(run)
     late_acknowledge(run)
+    dropped_before_take(run)
 
 
 RUNS = [

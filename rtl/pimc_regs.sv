@@ -125,15 +125,37 @@ module pimc_regs #(
   logic          map_load;
   logic          finish;
 
+  logic          confirm_edge;
+  logic          request_kept;
+  logic          confirmed;
+
   assign take = state == READY && request_sync;
   assign perform = state == PERFORM;
   assign map_load = state == MAP_WAIT && map_read_acknowledge;
   assign finish = state == SELECT || map_load;
 
-  // Once the request has fallen the access may still finish, but it is not acknowledged. The
-  // request is seen through pimc_sync, so with clk stopped or slow the sequence can take, or
-  // acknowledge, a request that a ring reset dropped long before; core_ready tells the ring
-  // side when the sequence is back in READY, so that no new request meets such an access.
+  // The request is seen through pimc_sync, so with clk stopped or slow the sequence can take a
+  // request that a ring reset dropped long before. core_ready tells the ring side when the
+  // sequence is back in READY, but the ring side sees it fall only some ring edges after the
+  // take, so a new request can rise just after it. request_sync shows the request line as it
+  // was at the take first at the second edge after it (confirm_edge), and a request that rises
+  // later is a new one: an access is acknowledged only if the request was still high at the
+  // take and is still high when the access finishes. Otherwise it finishes in READY, and the
+  // new request is taken with its own payload.
+  always_ff @(posedge clk) begin
+    if (rst || busy) begin
+      confirm_edge <= 1'b0;
+      request_kept <= 1'b0;
+    end else begin
+      confirm_edge <= perform;
+      if (confirm_edge) begin
+        request_kept <= request_sync;
+      end
+    end
+  end
+
+  assign confirmed = request_sync && (confirm_edge || request_kept);
+
   always_ff @(posedge clk) begin
     if (rst || busy) begin
       state <= WAIT_LOW;
@@ -158,7 +180,7 @@ module pimc_regs #(
           end
         end
         SELECT, MAP_WAIT: begin
-          if (finish && request_sync) begin
+          if (finish && confirmed) begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
           end else if (finish) begin

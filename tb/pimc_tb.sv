@@ -725,6 +725,95 @@ module pimc_tb;
     @(posedge clk);
   endtask
 
+  // A complete read of ADDRESS whose request the core's synchronizer holds, dropped by a ring
+  // reset of LOW cycles before the core takes it, and a NEXT access whose request rises LEAD ps
+  // after the core's late take edge C1 + 2 (C1 is the first core edge after the ring edge at which
+  // the read's request rises). PERIOD 0 stops clk after EDGES core edges from that ring edge (1:
+  // after C1, 2: after C1 + 1), resets the ring side at once, sends the next access two ring
+  // cycles later and restarts clk at its usual period so that C1 + 2 falls LEAD ps before the
+  // ring edge at which the next request rises. PERIOD ns runs clk at that period with no stop:
+  // the ring reset comes after EDGES core edges, delayed so that the next request rises at the
+  // first ring edge that is at least LEAD ps after C1 + 2. The read gets no response; the next
+  // access is answered with its own result: EXPECTED for a read, zero data for a write.
+  task automatic ring_reset_take(logic [15:0] address, longint edges, longint low, string next_kind,
+                                 logic [15:0] next_address, logic [31:0] next_data,
+                                 logic [31:0] expected, longint period, longint lead);
+    real    usual_ns;
+    real    lead_ns;
+    real    step_ns;
+    real    rise_ns;
+    real    release_ns;
+    real    take_ns;
+    longint last_edge;
+    longint rise_edge;
+    longint first_low;
+    bit     received;
+    logic [7:0] next_command;
+    packet_t packet;
+    usual_ns = period_ns;
+    lead_ns = real'(lead) / 1000.0;
+    next_command = (next_kind == "w") ? 8'h02 : 8'h01;
+    if (edges < 1 || edges > 2) begin
+      abort("ring_reset_take: EDGES must be 1 or 2");
+      return;
+    end
+    if (period > 0) begin
+      core_wait_edge(cycle + 1);
+      period_ns = real'(period);
+    end
+    step_ns = period_ns;
+
+    ring_send(8'h00, 8'h01, address, 32'h0, last_edge);
+    while (ring_cycle < last_edge + 1) begin
+      @(posedge ring_clk);
+    end
+    repeat (edges) begin
+      @(posedge clk);
+    end
+
+    if (period == 0) begin
+      clock_stopped = 1'b1;
+      ring_reset(low, ring_cycle + 1);
+      ring_send(8'h00, next_command, next_address, (next_kind == "w") ? next_data : 32'h0, last_edge);
+      // after edge last_edge; the next request rises one ring period later, and the first core
+      // edge after the restart comes one low phase after it, then one period each
+      rise_ns = ring_edge_ns + ring_period_ns;
+      release_ns = rise_ns - lead_ns - (step_ns - $floor(step_ns * 500.0) / 1000.0) -
+                   real'(2 - edges) * step_ns;
+      if (release_ns < $realtime) begin
+        abort("ring_reset_take: the lead is too long for a stopped clk");
+        return;
+      end
+      #(release_ns - $realtime);
+      clock_stopped = 1'b0;
+    end else begin
+      take_ns = core_edge_ns + real'(3 - edges) * step_ns;
+      rise_edge = ring_cycle + longint'($ceil((take_ns + lead_ns - ring_edge_ns) / ring_period_ns));
+      first_low = rise_edge - low - 10;
+      if (first_low < ring_cycle + 1) begin
+        abort("ring_reset_take: the period is too short to place the next request");
+        return;
+      end
+      ring_reset(low, first_low);
+      ring_send(8'h00, next_command, next_address, (next_kind == "w") ? next_data : 32'h0, last_edge);
+      if (last_edge + 1 != rise_edge) begin
+        abort("ring_reset_take: the next request missed its ring edge");
+        return;
+      end
+    end
+
+    ring_receive($sformatf("%s %h after a read dropped before the core's late take", next_kind, next_address),
+                 received, packet);
+    period_ns = usual_ns;
+    if (received && !response_matches(packet, next_command | 8'h80, next_address,
+                                      (next_kind == "w") ? 32'h0 : expected)) begin
+      fail($sformatf("ring cycle %0d: %s %h after a read dropped before the core's late take, got %s",
+                     packet.start, next_kind, next_address, packet_text(packet)));
+    end
+    ring_quiet("the access after a dropped read");
+    @(posedge clk);
+  endtask
+
   // The request rises at the ring edge after the packet's last byte, and the write lands three
   // core edges after the first core edge past it. Request edges too close to a core edge are
   // skipped, since there the synchronizer may resolve either way.
@@ -840,6 +929,13 @@ module pimc_tb;
     return value;
   endfunction
 
+  function automatic longint signed_decimal(string text);
+    if (text.len() > 1 && text[0] == "-") begin
+      return -decimal(text.substr(1, text.len() - 1));
+    end
+    return decimal(text);
+  endfunction
+
   function automatic int field_count(string command);
     case (command)
       "sample": return 8;
@@ -856,6 +952,7 @@ module pimc_tb;
       "core_reset_during": return 5;
       "ring_reset_stalled": return 10;
       "ring_reset_late": return 14;
+      "ring_reset_take": return 10;
       "error_read": return 2;
       "unknown", "overrun": return 3;
       "end": return 1;
@@ -884,7 +981,8 @@ module pimc_tb;
           (words[0].substr(words[0].len() - 7, words[0].len() - 1) == "_during" &&
            words[1] != "r" && words[1] != "w") ||
           (words[0] == "ring_reset_late" && ((words[1] != "r" && words[1] != "w") ||
-                                             (words[8] != "r" && words[8] != "w")))) begin
+                                             (words[8] != "r" && words[8] != "w"))) ||
+          (words[0] == "ring_reset_take" && words[4] != "r" && words[4] != "w")) begin
         abort({"bad vector line: ", line.substr(0, line.len() - 2)});
         break;
       end
@@ -980,6 +1078,9 @@ module pimc_tb;
                                          decimal(words[5]), decimal(words[6]), decimal(words[7]), words[8],
                                          16'(hex(words[9])), 32'(hex(words[10])), 32'(hex(words[11])),
                                          decimal(words[12]), decimal(words[13]));
+      "ring_reset_take": ring_reset_take(16'(hex(words[1])), decimal(words[2]), decimal(words[3]), words[4],
+                                         16'(hex(words[5])), 32'(hex(words[6])), 32'(hex(words[7])),
+                                         decimal(words[8]), signed_decimal(words[9]));
       "ring_reset_stalled": ring_reset_stalled(16'(hex(words[1])), 32'(hex(words[2])), decimal(words[3]),
                                                decimal(words[4]), decimal(words[5]), 16'(hex(words[6])),
                                                32'(hex(words[7])), decimal(words[8]), decimal(words[9]));
