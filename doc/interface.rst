@@ -185,9 +185,9 @@ into its snapshot registers at the core edge that performs the write. Reads retu
 which holds until the next snapshot or core reset. With no sample in flight, the copy holds the
 tap set, scores and coefficients that the branch's last sample used. Taken while samples run, it holds values in
 effect at some edge while the write was performed. A position that a pick changes shows either
-the pair that sample ``s_end + 255`` used, with its coefficient, or from edge 1 of sample
-``s_end + 256`` on the new pair with the zero coefficient that this sample uses. Coefficient
-parts are sign-extended from 24 bits.
+the pair that sample ``s_end + 255`` used, with the coefficient that sample ``s_end + 254`` or
+``s_end + 255`` used, or from edge 1 of sample ``s_end + 256`` on the new pair with the zero
+coefficient that this sample uses. Coefficient parts are sign-extended from 24 bits.
 
 ================ ==================================== ===========================================
 Address          Register                             Fields
