@@ -115,13 +115,19 @@ flow report that covers the row.
        acknowledge once it has seen the request fall. The core also drives a ready line, high
        while its access sequence waits in READY with the request seen low. After a reset the core
        waits for the request to be low, and the ring side raises a request only while it sees the
-       ready line high and the acknowledge low, so a late acknowledge, which the core can still
-       give with ``clk`` stopped or slow to a request that fell at a ring reset, never completes
-       the next access.
+       ready line high and the acknowledge low. The ring side sees the ready line fall some ring
+       edges after a take, so the core acknowledges an access only if its request was still high
+       at the take edge (seen two edges later) and is still high when the access finishes. A late
+       acknowledge, which the core can still give with ``clk`` stopped or slow to a request that
+       fell at a ring reset, so never completes the next access, and a next request that rises
+       just after a late take is taken after the late access with its own address and data.
      - run ``resets`` (a ring reset during a pending write, then a read of the register; ring
        resets after a read that the core has taken, with ``clk`` stopped after each edge of the
        access or running at 40 or 250 ns, each followed by a read or write of another register
-       that must get its own result)
+       that must get its own result; map and register reads dropped by a ring reset before the
+       core's late take, with ``clk`` stopped after C1 or C1 + 1 and restarted 60 to 1,800 ps
+       before the next request rises, or running at 100 or 250 ns with the next request at the
+       first or second ring edge after the take)
    * - A3
      - With the correlator on the raw signal, two sweeps find the same energies for pairs A to H.
        Ranking eight held taps against eight equal map entries keeps A, A, B, B, C, C, D, D. A held

@@ -109,8 +109,12 @@ While ``ring_rst_n`` is low (and for two cycles after, through its synchronizer)
 ``ring_out_strobe`` is low and incoming bytes are ignored. A packet may start at the second
 ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high. A request in flight at a
 ring reset gets no response, and the access it started in the core is performed at most once.
-The next request is raised only once the core has finished that access and seen the request
-low, so it is answered with its own result however long ``clk`` was stopped or slow.
+The next request is raised only while the core shows that it is ready. The core can take the
+abandoned request late, with ``clk`` stopped or slow, and the next request can rise just after
+that take; the core acknowledges an access only if its request was still up at the take and is
+still up when the access finishes, so the next request is answered with its own result however
+long ``clk`` was stopped or slow, with the one exception that the specification gives (a next
+request raised within the wires' delay before the late take).
 
 While the core is in reset, and for 32 core cycles after, every request to a core register is
 answered with the error response. The core performs no access during those 32 cycles, and after

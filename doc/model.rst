@@ -102,6 +102,12 @@ Command                                             Meaning
                                                     request K2 to A2, which must be answered
                                                     with X (read) or zero data (write), within
                                                     T ring cycles of its last byte if T > 0
+``ring_reset_take A E L K2 A2 D2 X P LEAD``         read of A dropped by a ring reset of L
+                                                    cycles before the core takes it; ``clk``
+                                                    stopped after E core edges (P = 0) or at P
+                                                    ns; request K2 to A2 rises LEAD ps (decimal,
+                                                    signed) or more after the take edge C1 + 2,
+                                                    answered with X (read) or zero data (write)
 ``error_read ADDR``, ``error_write ADDR DATA``      request that must get the error response
 ``unknown CMD ADDR``                                request with an unknown command byte CMD,
                                                     response 0xFF with zero data

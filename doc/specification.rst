@@ -422,8 +422,13 @@ Ring reset alone
   acknowledge, an access that it took before the reset. The ring side parses each packet into
   registers of its own and loads the address and write data that the core captures only when it
   raises a request, so a packet parsed after the reset never changes them. It raises the next
-  request only once the core's ready line shows the access sequence back in ``READY`` with the
-  request seen low, so a late acknowledge ends before the next request and never answers it.
+  request only while the core's ready line shows the access sequence in ``READY`` with the
+  request seen low. It sees the ready line fall up to two ring edges after the core's edge that
+  takes a request, so after a late take the next request can rise before the abandoned access
+  ends. The core acknowledges an access only if its request was still high at the take edge and
+  is still high when the access finishes, so a late access ends without acknowledge, the next
+  request is taken after it with its own address and data, and a late acknowledge never answers
+  it.
 
 The handshake has one request line (ring to core), and an acknowledge line and a ready line
 (core to ring), each crossing through ``pimc_sync``. The ring side raises the request with the
@@ -435,9 +440,16 @@ request seen low, and low from the edge that takes a request until the sequence 
 while it sees the ready line high and the acknowledge low, both read at that ring edge. A reset
 drives only its own side's lines low. After a reset the core waits to see the request low before
 a new access, and the ring side waits for the ready line high and the acknowledge low. The core
-gives no acknowledge once it has seen the request fall. With ``clk`` stopped or slow it can
-still acknowledge, at its next edges, a request that fell at a ring reset, but its ready line is
-low until then, so no new request is up and the ring side takes no acknowledge. So no access is
+acknowledges an access only if the request line was high at the edge that took it, which the
+synchronizer shows at the second edge after the take, and is still seen high when the access
+finishes; it gives no acknowledge once it has seen the request fall. With ``clk`` stopped or
+slow it can still take, at its next edges, a request that fell at a ring reset. The ring side
+sees the ready line fall up to two ring edges after that take, so a next request can rise after
+the take edge: the core then sees the request low as it was at the take, ends the late access
+without acknowledge in ``READY``, and takes the next request with its own address and data. A
+late access whose request was still high at the take and fell at a ring reset afterwards can
+still be acknowledged, but the ready line is low until the sequence is back in ``READY``, so no
+new request is up and the ring side takes no acknowledge. So no access is
 replayed or invented when either side is reset at any point of the handshake, at any ``clk``
 period and with ``clk`` stopped after any edge of an access, with one exception. If a ring reset
 drops a request that the core's synchronizer has sampled but the core has not yet taken, the core

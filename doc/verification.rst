@@ -99,6 +99,23 @@ Command                                    Action and check
                                            starting at most T ring cycles after its last byte
                                            if T is above 0, and no other packet may come. For
                                            a write, A must already hold D.
+``ring_reset_take A E L K2 ...``           Fields A E L K2 A2 D2 X P LEAD. A read of A,
+                                           whose request rises at a ring edge; C1
+                                           is the first core edge after it, and the core takes
+                                           the request at C1 + 2. With P = 0, ``clk`` stops after
+                                           E (1 or 2) core edges from the request edge,
+                                           ``ring_rst_n`` is low for L ring edges from the next
+                                           edge, the access K2 to A2 (data D2 for a write)
+                                           starts at the second edge after the reset, and
+                                           ``clk`` restarts at its usual period so that C1 + 2
+                                           falls LEAD ps (signed) before the ring edge at which
+                                           the second request rises. With P above 0, ``clk``
+                                           runs at P ns from before the read, and the ring reset
+                                           comes after E core edges, delayed so that the second
+                                           request rises at the first ring edge at least LEAD ps
+                                           after C1 + 2. The second access must get its own
+                                           response, 0x81 with X or 0x82 with zero data, and no
+                                           other packet may come.
 ``unknown CMD ADDR``                       A request with command byte CMD, hop count 0 and
                                            all-ones data. The response must be 0xFF with hop
                                            count 0, the address and zero data. CMD must be below
@@ -197,7 +214,14 @@ Run            Content
                ``PICK_THRESHOLD`` that must get its own result, and a read back of each write;
                and map reads abandoned while the core waits for the map, with ``clk`` at 100 ns,
                whose next read must be answered within a ring-cycle limit one core period short
-               of what a ready line rising one edge late would give
+               of what a ready line rising one edge late would give; then, with
+               ``PICK_THRESHOLD`` at 319, reads of map address 0x10F4 (and two of ``RLS_CFG``)
+               dropped by a ring reset while the core's synchronizer holds the request, with
+               ``clk`` stopped after C1 or C1 + 1 and restarted so that the take edge C1 + 2
+               falls 60, 400, 1,000 or 1,800 ps before the next request rises (or 300 ps after
+               it), or running at 100 or 250 ns with the next request at the first or second
+               ring edge after C1 + 2; each next access, a read or a write of
+               ``PICK_THRESHOLD``, must get its own result, and each write is read back
 ``protocol``   early samples, missing and stray basis words, a tag mismatch, status clearing,
                delays 0 and 255, saturation at full scale
 ``rls``        convergence, forgetting factors at both ends of the range, a long zero-basis

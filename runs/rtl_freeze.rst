@@ -45,8 +45,26 @@ coefficient
 Before the change the resets run failed with 17 mismatches (a read answered with the abandoned
 read's data ``00000008``, a write answered 0x82 with nonzero data and not performed) and the
 picker run with 20 (the old coefficient beside a changed position). Synthesis of the changed RTL
-(run r30) gave 107,030 cells. The frozen RTL is now that of commit a3c2bc0; later commits change
-tests, documents, records and the flow only.
+(run r30) gave 107,030 cells.
+
+The RTL changed a third time, at commit a5e1886, for one more defect, with a bench scenario that
+fails on the RTL of a3c2bc0 and passes after the change (vectors of commit a5e1886):
+
+============================== ============================================== ================
+Defect                         Change                                         Scenario
+============================== ============================================== ================
+a map read taken late after a  the access sequence acknowledges only if the   end of
+ring reset acknowledged the    request was still high at the take edge (seen  ``resets``
+next request, which rose just  at the second edge after it) and is still high (``ring_reset_``
+after the take, with the map   when the access finishes; otherwise it ends in ``take``)
+word; a write so answered was  ``READY`` and takes the next request
+never performed
+============================== ============================================== ================
+
+Before the change the resets run failed with 20 mismatches (reads of ``PICK_THRESHOLD`` answered
+with the dropped map read's word, writes answered and not performed). Synthesis of the changed RTL
+(run r31) gave 107,257 cells. The frozen RTL is now that of commit a5e1886; later commits change
+documents, records and the flow only.
 
 The outline that 54% starting utilization gave is fixed with the RTL:
 

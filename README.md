@@ -70,8 +70,9 @@ Closed:
 - the bit-exact reference model and the vectors of the twelve bench runs (`model/`,
   `tests/cases/`), among them the picker's rule on the raw source (`raw_pick`), the snapshots
   before and inside the slot where a new tap set takes effect (end of `picker`), and the ring
-  request left in the core's synchronizer and the late acknowledge after a ring reset with `clk`
-  stopped or slow (end of `resets`), each failing on the RTL before its correction;
+  request left in the core's synchronizer, the late acknowledge after a ring reset with `clk`
+  stopped or slow, and the request dropped before the core's late take (end of `resets`), each
+  failing on the RTL before its correction;
 - the RTL of every unit at `CORR_LAGS` = 4, first frozen at dd6e339 with the 280.26 x 140.13 um
   outline and corrected at 39bcd77 and at a3c2bc0 (`runs/rtl_freeze.rst`), with the core's ready
   line to the ring side named as a crossing in the constraints and in sign-off's configuration;
@@ -162,11 +163,21 @@ Open and weaknesses:
   reach that window;
 - the stalled-request scenario covers a write to `PICK_THRESHOLD` and a complete write to
   `COMMAND` (seen through the outputs, not a register read); the STATUS clear variant has no run;
-- the late-acknowledge scenarios use a read of `RLS_CFG` or of the map as the abandoned access,
-  and reads and writes of `PICK_THRESHOLD` as the next one; a core reset during them, and an
-  abandoned access to a snapshot or `COMMAND`, have no run.
+- the late-acknowledge and late-take scenarios use a read of `RLS_CFG` or of the map as the
+  abandoned access, and reads and writes of `PICK_THRESHOLD` as the next one; a core reset during
+  them, and an abandoned access to a snapshot or `COMMAND`, have no run;
+- the late-take mend, by reasoning: the core acknowledges an access only if its request was high
+  at the take edge and is high when the access finishes, and does not check the request line
+  between those edges. A request that falls and a new one that rises in that interval would be
+  acknowledged; the ring side cannot raise one there, since it sees the ready line low from two
+  ring edges after the take until the access ends, and the bench has no case of it.
 
 ## Release
+
+The RTL changed at commit a5e1886 (the access sequence acknowledges only a request that was
+still high at its take; `runs/rtl_freeze.rst`), and its chain, run r31, has not yet been signed
+off; until it is, the figures and the release below are those of the RTL of a3c2bc0, which lacks
+that change.
 
 Release 1.1 is the chain of commit a3c2bc0, signed off on run r30 (`runs/release.rst`): every
 stage built by `make signoff` from a fresh clone with an empty build folder, the own checks
