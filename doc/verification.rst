@@ -291,8 +291,8 @@ signoff/pimc.toml --only coverage``), against a bar of 90% for each. No exclusio
 ======== ============== =====
 Measure  Covered        Share
 ======== ============== =====
-Lines    1,906 of 1,925 99.0%
-Branches 712 of 728     97.8%
+Lines    1,914 of 1,933 99.0%
+Branches 716 of 732     97.8%
 ======== ============== =====
 
 The points left fall into three groups. The arms of ``pimc_product_pkg`` that end in a ``return``
@@ -303,13 +303,13 @@ is reached only after a ring reset with ``clk`` stopped or slow (end of ``resets
 while the core is in reset, so its error arm is not taken. A core that leaves its reset stretch while the request is
 still high needs a core reset placed within a few cycles of a handshake edge, and no run places
 one there. An access that finishes after its request has fallen is reached only in the stalled-request
-part of ``resets``.
+and late-take parts of ``resets``.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic (``signoff run
-signoff/pimc.toml -j 3 --only bench,mutants``). At commit 495bfd4 the bench catches 28 of 30 (two
+signoff/pimc.toml -j 3 --only bench,mutants``). At commit a5e1886 the bench catches 28 of 30 (two
 others proved equivalent) and 20 of 20 (two others set aside: a RAM's idle pins and scan mode).
 Two survive, and each was traced through the RTL:
 

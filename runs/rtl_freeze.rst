@@ -78,13 +78,13 @@ core area                    36,590.7 um2
 ============================ ========================================
 
 Coverage and mutants, from sign-off's function checks on the changed RTL (``signoff run
-signoff/pimc.toml --only lock,design,bench,coverage,mutants`` at commit 495bfd4):
+signoff/pimc.toml --only lock,design,bench,coverage,mutants`` at commit a5e1886):
 
 ============================ ============ ============
 Check                        Bar          Measured
 ============================ ============ ============
-lines                        90%          99.01%
-branches                     90%          97.80%
+lines                        90%          99.02%
+branches                     90%          97.81%
 mutants, all modules         26 of 30     28 of 30
 mutants, control logic       14 of 20     20 of 20
 ============================ ============ ============
