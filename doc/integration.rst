@@ -38,7 +38,7 @@ View                    Content
 ======================= ===========================================================================
 
 ``make read-views`` reads these views against the design (``scripts/read_views.py``); its report
-for run r30 is in ``runs/handoff.rst``. In r30's LEF the size equals the die, every signal pin
+for run r31 is in ``runs/handoff.rst``. In r31's LEF the size equals the die, every signal pin
 lies on its planned edge at the layer and position of the pin-order view, the obstruction covers
 the whole die on M1 to M9 and the implant layers, and the supply pins are on M9 alone (10 VDD and
 12 VSS straps). The M9 obstruction covers the M9 supply straps as well: a top router that will
@@ -60,14 +60,14 @@ Port budgets
 
 The block assumes these budgets, counted from the mean arrival of ``clk`` at its flops
 (``constraints/pimc.sdc``), and its sign-off times them in both modes. From the SS model of
-r30 (``runs/handoff.rst``), with the mean flop arrival of 365.2 ps after the ``clk`` pin:
+r31 (``runs/handoff.rst``), with the mean flop arrival of 345.3 ps after the ``clk`` pin:
 
 ================= ============= ============================================== ===============
-Ports             Budget        SS model, r30                                  Outside time
+Ports             Budget        SS model, r31                                  Outside time
 ================= ============= ============================================== ===============
-``basis_*`` (66)  input 376 ps  worst setup -4.1 ps at the pin                 579.9 ps
-``rx_*`` (34)     input 470 ps  worst setup 3.8 ps at the pin                  572.0 ps
-``cancel_*`` (34) output 424 ps worst clock-to-output 429.1 ps at 4 fF         877.1 ps
+``basis_*`` (66)  input 376 ps  worst setup -64.4 ps at the pin                660.1 ps
+``rx_*`` (34)     input 470 ps  worst setup -66.7 ps at the pin                662.4 ps
+``cancel_*`` (34) output 424 ps worst clock-to-output 399.0 ps at 4 fF         887.3 ps
 ``ring_*``        4 ns          on ``ring_clk``, 100 MHz                       -
 ================= ============= ============================================== ===============
 
@@ -80,21 +80,21 @@ takes the difference off these figures.
 Clock insertion and skew
 ------------------------
 
-From ``make metrics`` on the routed layout of r30 (late arrivals at SS, early ones at FF):
+From ``make metrics`` on the routed layout of r31 (late arrivals at SS, early ones at FF):
 
 ========================= ==================================== ====================================
 Sinks                     SS                                   FF
 ========================= ==================================== ====================================
-``clk`` flops (18,883)    317.4 to 406.3 ps, mean 365.2,       152.0 to 195.7 ps, mean 175.6,
-                          skew 89.0 ps                         skew 43.6 ps
-``clk`` SRAM pins (6)     246.7 to 270.3 ps                    121.1 to 139.2 ps
-``ring_clk`` flops (157)  155.7 to 162.1 ps, mean 158.7,       68.9 to 73.5 ps, mean 70.8,
-                          skew 6.4 ps                          skew 4.6 ps
+``clk`` flops (18,885)    312.5 to 369.5 ps, mean 345.3,       150.9 to 177.2 ps, mean 166.5,
+                          skew 57.0 ps                         skew 26.3 ps
+``clk`` SRAM pins (6)     199.8 to 223.7 ps                    101.0 to 112.5 ps
+``ring_clk`` flops (157)  156.9 to 163.4 ps, mean 159.8,       69.5 to 73.2 ps, mean 71.4,
+                          skew 6.5 ps                          skew 3.7 ps
 ========================= ==================================== ====================================
 
 The top's tree should present the ``clk`` pin of both instances at the same time and balance its
-own registers that talk to the block against the block's mean flop arrival (365.2 ps at SS,
-175.6 ps at FF after the pin). The SRAM pins lead the flops around them on purpose
+own registers that talk to the block against the block's mean flop arrival (345.3 ps at SS,
+166.5 ps at FF after the pin). The SRAM pins lead the flops around them on purpose
 (specification, Clocks and margins). The Liberty models carry the insertion in their arcs, and
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins.
 
@@ -192,8 +192,8 @@ VSS    15.74 + 50 i, i = 0 to 5        7.57 + 50 j, j = 0 to 2
 The SoC must place the bumps on these sites over both instances, or the block's drop figure does
 not hold.
 
-Run r30's sign-off gives 62.41 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
-of 2.31% on VDD and 1.14% on VSS from these sites, 77% and 38% of the 3% limit. All three are
+Run r31's sign-off gives 62.26 mW per instance at TT (the SRAMs at 2 mW each), and a static drop
+of 2.31% on VDD and 1.15% on VSS from these sites, 77% and 38% of the 3% limit. All three are
 estimates on the SRAM's typical-only model.
 
 The specification's limit of 3% per rail covers the drop inside the block, from the bumps to the
@@ -205,7 +205,7 @@ Pin order
 
 Pins are placed by the floorplan script (``flow/floorplan.tcl``); ``pimc_pins.txt`` lists every
 pin with its edge, layer and centre. West and east pins are on M4, north and south pins on M5,
-each 0.096 um from the next. In r30 (the same as in r29 and r27):
+each 0.096 um from the next. In r31 (the same as in r30, r29 and r27):
 
 ====== ======================================================================================
 Edge   Pins, in order
@@ -230,7 +230,7 @@ Scan
 ----
 
 Every flop is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]`` (``doc/scan.rst``):
-each chain holds 2,380 flops (r30). Chain 7 starts with the
+chains 0 and 1 hold 2,381 flops and chains 2 to 7 hold 2,380 (r31). Chain 7 starts with the
 157 ``ring_clk`` flops, then passes the lockup latch ``scan_lockup_latch`` (clocked by ``ring_clk``)
 and goes on through ``clk`` flops; chains 0 to 6 hold ``clk`` flops only. In shift, ``scan_en``
 and ``test_mode`` are high and both clocks run at 100 MHz (``pimc_shift.sdc``); in use both are
@@ -242,4 +242,4 @@ Latency
 The latency from a receive sample at ``rx_*`` to its cancelled sample at ``cancel_*`` is fixed at
 16 ``clk`` cycles for every sample and setting, within the specification's limit of 18.
 ``make netlist-latency`` runs the twelve bench runs on the final netlist and found 16 cycles in
-all of them in r30; the check fails on a netlist whose cancelled outputs leave one cycle late.
+all of them in r31; the check fails on a netlist whose cancelled outputs leave one cycle late.

@@ -490,8 +490,8 @@ hundred ps of slack to absorb the earlier clock, and it eases the 50 ps hold on 
 inputs.
 
 The tree stage plans the SRAM branch 60 ps ahead of the mean clock of the flops within 60 um of
-each SRAM, on placement parasitics. On the routed layout of r30 the lead is 71 to 123 ps at SS
-and 28 to 53 ps at FF (``make metrics``): the branch's long wires arrive earlier once routed than
+each SRAM, on placement parasitics. On the routed layout of r31 the lead is 116 to 142 ps at SS
+and 53 to 64 ps at FF (``make metrics``): the branch's long wires arrive earlier once routed than
 their estimate, while the flops' deeper tree does not move as much. The lead is reported and not
 corrected; the SRAM read paths gain what the write paths lose, and both close.
 

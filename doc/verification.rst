@@ -346,12 +346,12 @@ Sign-off's gate-level check runs every bench run on ``files.synth`` and on the f
 three random starts and from all ones (``signoff run signoff/pimc.toml -D build=build/r07 --only
 gatesim``). On the synthesized netlist of run r07 all 44 runs pass, in 535 s with three threads.
 In the whole sign-off runs r20, r25 and r27 (the last two through the ECO stage) both netlists
-pass (22 of 22 items), and in r29 and r30, with twelve runs, 24 of 24; ``make netlist-latency``
+pass (22 of 22 items), and in r29, r30 and r31, with twelve runs, 24 of 24; ``make netlist-latency``
 gives 16 cycles in every run on each final netlist (11 runs before r29, 12 since).
 
 Sign-off's ``equiv`` check proves the final netlist equal to the synthesized one, register by
 register (6 of 6 items). Its ``rtl`` check compares the final netlist with the RTL and passes 7 of
-7 items, but is not a full proof: 11 of 57,939 compare points (among them
+7 items, but is not a full proof: in r31, 11 of 58,110 compare points (among them
 ``u_correlator.square_rows[293]`` and ``u_rls_update.lambda[1:0]``) rest on random runs of
 20,000 cycles. Both compare with ``scan_en`` and ``test_mode`` at 0 and leave the ``scan_out``
 outputs out. Only the scan shift simulation (``make scan-shift``) exercises those outputs, by

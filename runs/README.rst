@@ -378,11 +378,24 @@ without taps. The records beside this file give the cause and the fix.
      - 0 after six passes, 0 after six ECO passes
      - 122,677
      - 59.87 %
+   * - r31
+     - a5e1886, ``make signoff`` in a fresh clone, empty build folder, with ``--record``; sign-off
+       with ``--release`` on that build from a clone of c7b91e5
+     - 4
+     - every stage to GDS and views through the ECO stage (1,614 nets routed again); whole
+       sign-off runs
+     - +7.6 (sign-off, extracted)
+     - 0
+     - +24.2 / +4.4 (sign-off)
+     - 0
+     - 0 after six passes, 0 after five ECO passes
+     - 122,112
+     - 59.71 %
 
 Records: ``sizing.rst`` (r01 to r04, cell count and ``CORR_LAGS``), ``first_placement.rst``
 (r01 to r04, first placements and the repair trial), ``timing_repair.rst`` (r05, delay mapping,
 timing repair and pipelining; r06, the first placement that meets setup; r07, the pipelined picker), ``clock_tree_trial.rst`` (r08), ``clock_gate_split.rst`` (r09, r10), ``first_route.rst`` (r11 to r13), ``rtl_freeze.rst``, ``routed_signoff.rst`` (r14 to r17, r21 to r26), ``grid_and_slew.rst`` (r18, r19), ``clean_checkout.rst``
 (r20), ``clean_eco.rst`` (r27), ``closure.rst`` (t1, e2, the closure trials, and r28),
-``release.rst`` (r30 and r29, the release runs),
+``release.rst`` (r31, r30 and r29, the release runs),
 ``handoff.rst`` (the views read).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r30.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of run r31.

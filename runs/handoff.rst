@@ -30,6 +30,39 @@ What is read
 Not read: the SPEF and the two SDC files beyond their presence, and the timing of the Liberty
 models against the flat sign-off.
 
+Run r31
+-------
+
+Read by ``make read-views`` among the own checks of the chain of run r31 (``release.rst``), on
+the views that its ``make signoff`` built. Report, whole::
+
+  die from final.def: 280.260 x 140.130 um
+  LEF size 280.260 x 140.130 um
+  LEF west edge: 100 pins on M4
+  LEF east edge: 34 pins on M4
+  LEF north edge: 20 pins on M5
+  LEF south edge: 20 pins on M5
+  LEF supply VDD: 10 shapes on M9
+  LEF supply VSS: 12 shapes on M9
+  LEF obstructions over the whole die on: M1, M2, M3, M4, M5, M6, M7, M8, M9, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+  netlist ports: 174
+  SS Liberty: library pimc_ss, 0.63 V, 100 C, 176 pins
+  SS mean clk arrival at the flops 345.3 ps after the clk pin (make metrics)
+  SS basis_* inputs (66): worst setup -64.4 ps at the pin from the clk pin, so an input launched at the mean arrival may take 660.1 ps outside; budget 376 ps
+  SS rx_* inputs (34): worst setup -66.7 ps at the pin from the clk pin, so an input launched at the mean arrival may take 662.4 ps outside; budget 470 ps
+  SS cancel_* outputs (34): worst clk-to-output 399.0 ps at 4 fF from the clk pin, so an output captured at the mean arrival may take 887.3 ps outside; budget 424 ps
+  TT Liberty: library pimc_tt, 0.70 V, 25 C, 176 pins
+  FF Liberty: library pimc_ff, 0.77 V, 0 C, 176 pins
+  netlist view sha256 b0f14b74b55d4558
+  netlist view equals build/pimc/final.v, which make netlist-latency ran on
+  physical-only cells in the netlist view: 0
+  GDS top cells: pimc
+  GDS fakeram_256x64: 6 instances in pimc, 0 shapes in the cell
+  VIEWS PASS
+
+``make read-views-fault`` passed on the same views. The outside times stay above their budgets,
+by 284, 192 and 463 ps.
+
 Run r30
 -------
 

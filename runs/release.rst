@@ -1,6 +1,110 @@
 Release runs
 ============
 
+Run r31
+-------
+
+Run r31 builds the block with the RTL of commit a5e1886 (the access sequence acknowledges only a
+request that was still high at its take edge and at its finish) from an empty build folder to GDS
+and views, at the fixed 280.26 x 140.13 um outline, and runs the whole sign-off. No ECO on an
+earlier database was made: the RTL change went through every stage. The change adds two flops
+in the core's access sequence and no crossing, so the constraints are those of r30.
+
+The chain is ``make signoff THREADS=14 SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record"``
+in a fresh clone of a5e1886 with an empty build folder, started at 20:44 UTC. The later commits
+(fc6028b and after) change documents, records and pictures only; no stage reads them. The
+release sign-off was then run on the same build from a clone of c7b91e5, whose ``build`` link
+named that build folder, so that it compared with the record that r31 had written. Nothing else
+ran on the machine during the route stage and the ECO router.
+
+Wall time and peak memory from GNU time, at 14 threads:
+
+=============== ========= ============ ==============================================================
+Stage           Wall      Peak memory  Result
+=============== ========= ============ ==============================================================
+synthesis       1.8 min   1.56 GB      107,257 cells (107,030 in r30)
+floorplan       0.2 min   0.70 GB      fixed outline
+grid            1.1 min   1.24 GB
+global place    1.7 min   0.70 GB
+placement       3.7 min   1.82 GB      setup +21.9 ps at SS, hold 13.2 / -12.4 ps (SS / FF) before
+                                       the tree; placement parasitics
+clock trees     10.2 min  2.41 GB      setup -1.5 ps at SS, hold 11.7 / 9.7 ps
+route           111.9 min 42.98 GB     global route 23 s, no overflow; setup -26.3 ps before and
+                                       +15.1 ps after its repair, 279 hold buffers; detailed route
+                                       6,230 s, 0 violations after 6 passes (first pass 26,613
+                                       markers); routed: setup +7.7 ps, hold 10.2 / 0.4 ps
+ECO repair      6.2 min   3.42 GB      four rounds (below); 1,614 nets routed again, 1,015
+                                       scan-enable nets among them
+ECO router      62.2 min  41.65 GB     first attempt: 9,569, 1,266, 88, 4 and 0 violations in five
+                                       passes; no ``DRT-1231``
+slew ECO        1.2 min   2.38 GB      setup +7.6 ps, hold 24.2 / 4.6 ps; no driver over the limit
+final, GDS      0.8 min   1.70 GB
+views           3.2 min   1.92 GB      Liberty at SS, TT and FF in a session each, pin order
+all stages      204.2 min
+=============== ========= ============ ==============================================================
+
+Detailed routing took 6,230 s against r30's 4,482 s for the same six passes, on a machine of the
+same kind started afresh; its first pass alone took 1,366 s. The cause was not looked into.
+
+The ECO stage's repair loop, judged on the route stage's SPEF after each round::
+
+    round 1: setup SS / hold SS / hold FF 7.7 / 28.3 / 10.0 ps on the resizer's parasitics,
+             7.7 / 24.3 / 4.6 ps on the extracted ones, 25 capture pins short of 10.0 ps
+    round 2: ... 7.7 / 27.8 / 5.5 ps, extracted 7.7 / 24.3 / 4.6 ps, 25 pins with extra uncertainty
+    round 3: ... 7.7 / 24.5 / 0.1 ps, extracted unchanged
+    round 4: ... 7.7 / 21.2 / -5.3 ps, extracted unchanged
+
+In rounds 2 to 4 the resizer read the raised uncertainty (its own FF figure falls) and stopped
+with ``RSZ-0064`` each time, leaving the extracted figure unchanged, as in r29, so the extracted FF hold stays at 4.6 ps,
+25 pins short of the 10 ps target, and sign-off reads +4.4 ps.
+
+Sign-off and own checks:
+
+========================================================= =========================================
+Command                                                   Last line
+========================================================= =========================================
+``signoff run signoff/pimc.toml -j 14 --record``          ``SIGNOFF PASS pimc: 27 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults, record``
+``signoff run signoff/pimc.toml -j 14 --release``         ``SIGNOFF PASS pimc: 28 passed; not
+                                                          applicable: lock, frozen, antenna,
+                                                          rebuilt, levels, faults``
+========================================================= =========================================
+
+The recording run, in the chain's clone of a5e1886, took 29 minutes and wrote
+``runs/signoff.csv``. The release run ran from the clone of c7b91e5 on the same build,
+alone on the machine, in 33 minutes; its record check passed 17 of 17 figures.
+Lock is not applicable in a clone, which has no ``../shared/lock``. ``signoff/pending`` is empty.
+
+Main figures (recording run):
+
+================================ ==================================================================
+Figure                           r31
+================================ ==================================================================
+setup, SS, ``func``              +7.6 ps, ``u_nlms_update.commit_value[40]_reg`` to
+                                 ``u_fine_filter.product_im[108]_reg``
+hold, SS / TT / FF               +24.2 / +14.9 / +4.4 ps, scan-in steps
+data slew                        0.229 ns at SS (limit 0.25)
+clock slew                       28.1 ps at TT (limit 60)
+port skew, ``clk``               19.2 ps at SS (limit 47.05)
+static drop                      VDD 2.31%, VSS 1.15% (estimates)
+power                            62.26 mW at TT, ``workload`` (estimate)
+gate-level simulation            24 of 24 (12 runs on each netlist, four starts each)
+equivalence                      ``equiv`` 6 of 6 proved; ``rtl`` 7 of 7, 11 of 58,110 points on
+                                 random runs of 20,000 cycles
+coverage, mutants                99.02% of lines, 97.81% of branches; 28 of 30 and 20 of 20
+cells                            107,251 synthesized (sign-off); sign-off ``size`` 1.0108e5
+                                 without buffers and ties; 122,112 routed (``make metrics``)
+DRC                              clean on 87 of 435 windows
+================================ ==================================================================
+
+The own checks of the chain (``build/pimc/logs/own_checks.txt``) all passed: metrics, scan shift
+(chains 0 and 1 of 2,381 flops, chains 2 to 7 of 2,380), four-state simulation, netlist latency
+(16 cycles in all 12 runs, with the vectors of a5e1886, which later commits do not change), views
+reading (``handoff.rst``), and the must-fail case of each, with the stage-times case. ``make ci``
+passed through ``.ci/run`` with an empty home on a fresh clone of a5e1886 in 13.3 minutes, while
+the chain's synthesis and placement ran beside it.
+
 Run r30
 -------
 

@@ -10,53 +10,53 @@ against both terms over a span of lags. The block is one flat ASAP7 macro, `pimc
 
 ![routed layout](runs/pimc_layout.png)
 
-The picture is the routed layout of run r30 over the 280.26 x 140.13 um outline, supply grid
+The picture is the routed layout of run r31 over the 280.26 x 140.13 um outline, supply grid
 hidden, with the basis macros at the west end and the map macros at the east end.
 
 ## Targets and results
 
-The RTL is that of commit a3c2bc0 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own
+The RTL is that of commit a5e1886 (`runs/rtl_freeze.rst`). The block is flat, so sign-off's own
 timing is the flat timing.
 
-The figures below come from run r30 (`runs/release.rst`): `make signoff THREADS=14
-SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record"` in a fresh clone of a3c2bc0 with an
-empty build folder. It built every stage to GDS and views through the ECO stage in 167 minutes,
+The figures below come from run r31 (`runs/release.rst`): `make signoff THREADS=14
+SIGNOFF_JOBS=14 ECO_THREADS=14 SIGNOFF_ARGS="--record"` in a fresh clone of a5e1886 with an
+empty build folder. It built every stage to GDS and views through the ECO stage in 204 minutes,
 all eleven own checks passed, and its sign-off run ended `SIGNOFF PASS` with 27 checks passed
 and the rest not applicable, and wrote `runs/signoff.csv`. On the same build, from a clone of
-fc04d9b, whose later files are documents and records, `signoff run signoff/pimc.toml --release`
-ended `SIGNOFF PASS` with 28 checks passed (its record check: 17 of 17 figures), and the
-netlist latency ran again with the final vectors, 16 cycles in all 12 runs. The r29 column is the
-previous signed-off chain (RTL of 39bcd77, chain of e4237ce).
+c7b91e5, whose later files are documents and records, `signoff run signoff/pimc.toml --release`
+ended `SIGNOFF PASS` with 28 checks passed (its record check: 17 of 17 figures). The netlist latency
+ran with the final vectors, which no commit after a5e1886 changes: 16 cycles in all 12 runs.
+The r30 column is the previous signed-off chain (RTL of a3c2bc0).
 
-| Target | Limit | r30 (release chain) | r29 | Source |
+| Target | Limit | r31 (release chain) | r30 | Source |
 |---|---|---|---|---|
-| Setup slack, both modes, every corner | 0 | +19.0 ps (SS, `func`) | +1.5 ps | sign-off `slack` |
-| Hold slack at SS and FF | 0 | +21.3 ps and +9.0 ps (+15.2 ps at TT) | +23.8 ps and +8.7 ps | sign-off `slack` |
-| Accumulate loops at SS | closed, no exception | +447.7 ps fine, +474.4 ps coarse | +464.4 ps, +471.3 ps | `make metrics` |
+| Setup slack, both modes, every corner | 0 | +7.6 ps (SS, `func`) | +19.0 ps | sign-off `slack` |
+| Hold slack at SS and FF | 0 | +24.2 ps and +4.4 ps (+14.9 ps at TT) | +21.3 ps and +9.0 ps | sign-off `slack` |
+| Accumulate loops at SS | closed, no exception | +457.3 ps fine, +448.0 ps coarse | +447.7 ps, +474.4 ps | `make metrics` |
 | Latency, receive in to cancelled out | fixed, at most 18 cycles | 16 cycles on every output of every run | the same | bench, RTL |
 | Latency on the netlist | fixed, at most 18 cycles | 16 cycles in all 12 runs | the same | `make netlist-latency`, final netlist |
 | Throughput | one branch-sample per 8 cycles | 8.00 cycles per sample | the same | bench `workload`, RTL |
 | Output bit-exact to the model | every bit | 0 mismatches in 12 runs | the same | bench, RTL |
-| Coverage | 90% of lines and of branches | 99.01% and 97.80% | 98.70% and 97.24% | sign-off `coverage` |
+| Coverage | 90% of lines and of branches | 99.02% and 97.81% | 99.01% and 97.80% | sign-off `coverage` |
 | Mutants caught | 85% of all, 70% in control | 28 of 30, 20 of 20 | the same | sign-off `mutants` |
-| Static IR drop | 3% per rail | VDD 2.31%, VSS 1.14% (estimates) | VDD 2.29%, VSS 1.25% | sign-off `ir` |
-| Clock slew | sign-off's limit, 60 ps at TT | 31.7 ps | 27.2 ps | sign-off `clocks` |
-| Data slew | 0.25 ns | 0.232 ns at SS | 0.229 ns at SS | sign-off `electrical` |
+| Static IR drop | 3% per rail | VDD 2.31%, VSS 1.15% (estimates) | VDD 2.31%, VSS 1.14% | sign-off `ir` |
+| Clock slew | sign-off's limit, 60 ps at TT | 28.1 ps | 31.7 ps | sign-off `clocks` |
+| Data slew | 0.25 ns | 0.229 ns at SS | 0.232 ns at SS | sign-off `electrical` |
 | Port buffers | a buffer at every switching input | every input but the clocks | the same | sign-off `electrical` |
 | Routing, DRC, LVS | clean | clean (DRC on 87 of 435 windows) | clean | sign-off `routing`, `drc`, `lvs` |
-| Power | reported | 62.41 mW at TT (estimate) | 62.24 mW | sign-off `power` |
-| Scan | eight chains, balanced | eight chains of 2,380 flops; every chain shifts | five of 2,378 and three of 2,377 | `make scan-shift` |
+| Power | reported | 62.26 mW at TT (estimate) | 62.41 mW | sign-off `power` |
+| Scan | eight chains, balanced | eight chains, two of 2,381 flops and six of 2,380; every chain shifts | eight of 2,380 | `make scan-shift` |
 | Control outputs after reset | never unknown | known in all 836 samples | the same | `make four-state` |
-| SLVT share | at most 25% of cells | 2.90% | 2.07% | `make metrics` |
-| Utilization on the core | 54% at the start | 54% at floorplan, 59.87% routed | 59.72% routed | `make metrics` |
-| Clock insertion at SS | reported | `clk` flops 317.4 to 406.3 ps, SRAM pins 246.7 to 270.3 ps, `ring_clk` 155.7 to 162.1 ps | `clk` flops 320.3 to 377.8 ps, SRAM pins 213.8 to 238.6 ps, `ring_clk` 146.5 to 159.6 ps | `make metrics` |
-| Cells | the RTL's size, about 107,000 synthesized and 123,000 routed (the first plan's 49,000 was an estimate; sign-off's size setting is twice it, 98,000, and its check allows 1.5 times the setting) | 107,024 synthesized, 122,677 routed | 106,668 synthesized, 121,996 routed | sign-off `size`, `make metrics` |
+| SLVT share | at most 25% of cells | 2.73% | 2.90% | `make metrics` |
+| Utilization on the core | 54% at the start | 54% at floorplan, 59.71% routed | 59.87% routed | `make metrics` |
+| Clock insertion at SS | reported | `clk` flops 312.5 to 369.5 ps, SRAM pins 199.8 to 223.7 ps, `ring_clk` 156.9 to 163.4 ps | `clk` flops 317.4 to 406.3 ps, SRAM pins 246.7 to 270.3 ps, `ring_clk` 155.7 to 162.1 ps | `make metrics` |
+| Cells | the RTL's size, about 107,000 synthesized and 123,000 routed (the first plan's 49,000 was an estimate; sign-off's size setting is twice it, 98,000, and its check allows 1.5 times the setting) | 107,251 synthesized, 122,112 routed | 107,024 synthesized, 122,677 routed | sign-off `size`, `make metrics` |
 | Die area | 39,272 to 39,274 um2, the 280.26 x 140.13 um outline fixed at RTL freeze | 39,272.8 um2 | the same | sign-off goal `die_area_um2`, `check_floorplan` |
 | Gate-level simulation | every run, synthesized and final netlist | 24 of 24 pass | the same | sign-off `gatesim` |
-| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 58,104 compare points on random runs | 6 of 6; 7 of 7 | sign-off `equiv`, `rtl` |
+| Equivalence, final netlist to synthesized netlist and to the RTL | proved | 6 of 6 proved; 7 of 7 pass, with 11 of 58,110 compare points on random runs | 6 of 6; 7 of 7 | sign-off `equiv`, `rtl` |
 | Antennas | clean | nothing to judge: the kit has no antenna rules | the same | sign-off `antenna` |
 
-`runs/signoff.csv` holds the figures of r30's sign-off, written by its `--record`.
+`runs/signoff.csv` holds the figures of r31's sign-off, written by its `--record`.
 
 Figures that rest on the SRAM's typical-only model (the SRAM paths, the power and the drop) are
 estimates. The drop also rests on the bump sites that `doc/integration.rst` lists. `CORR_LAGS`
@@ -74,8 +74,9 @@ Closed:
   stopped or slow, and the request dropped before the core's late take (end of `resets`), each
   failing on the RTL before its correction;
 - the RTL of every unit at `CORR_LAGS` = 4, first frozen at dd6e339 with the 280.26 x 140.13 um
-  outline and corrected at 39bcd77 and at a3c2bc0 (`runs/rtl_freeze.rst`), with the core's ready
-  line to the ring side named as a crossing in the constraints and in sign-off's configuration;
+  outline and corrected at 39bcd77, a3c2bc0 and a5e1886 (`runs/rtl_freeze.rst`), with the core's
+  ready line to the ring side named as a crossing in the constraints and in sign-off's
+  configuration;
 - the self-checking testbench, written from the specification; sign-off's coverage and mutant
   bars;
 - constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the
@@ -91,27 +92,28 @@ Closed:
   both modes, pin order), read against the design by `make read-views` (`runs/handoff.rst`), and
   the integration notes (`doc/integration.rst`);
 - the power grid, with M8 and M9 straps as pairs of lines and three rows of bump sites a rail;
-- sign-off of the release chain: run r30 built every stage from a fresh clone of a3c2bc0 to GDS
+- sign-off of the release chain: run r31 built every stage from a fresh clone of a5e1886 to GDS
   and views, and sign-off on that build gave `SIGNOFF PASS` with `--record` (27 checks passed)
-  and with `--release` (28 passed), the rest not applicable (lock in a clone, which passes in the working
-  checkout; nothing frozen; no antenna rules in the kit; no rebuilt view, hardened block or fault
-  case; the record is written, not compared, in the recording run); `signoff/pending` is empty;
+  and with `--release` (28 passed), the rest not applicable (lock in a clone, which passes in the
+  working checkout; nothing frozen; no antenna rules in the kit; no rebuilt view, hardened block
+  or fault case; the record is written, not compared, in the recording run); `signoff/pending`
+  is empty;
 - the own checks that the requirements name beyond sign-off, each with its must-fail case: the
   metrics, scan shift through all eight chains, the four-state simulation, the latency on the
-  netlist held to the fixed 16 cycles, the views reading and the stage-times report, all passing on r30's final netlist, layout and views, with the vectors of a3c2bc0 in the chain
-  and the netlist latency again with the final vectors.
+  netlist held to the fixed 16 cycles, the views reading and the stage-times report, all passing
+  on r31's final netlist, layout and views, with the final vectors.
 
 Open and weaknesses:
 - the ECO stage's repair gives an endpoint that falls short on the extracted parasitics the
-  shortfall as extra hold uncertainty on its capture pin for the next round. In r30 the first
-  round read 10.0 ps at FF in the resizer's view and 7.4 ps extracted; with 32 pins raised,
-  rounds 2 and 3 left the extracted figure unchanged and round 4 lifted it to 9.4 ps with one
-  pin still short, so the ECO's hold target of 10 ps is not met on the extracted parasitics
-  (sign-off +9.0 ps). In r29 the resizer made no move at all in rounds 2 to 4 (`RSZ-0064`), and
-  why it moves in some builds and not in others was not found. Pins of clock gates and ports are
-  left out of the raise, since their uncertainty would reach every register behind them;
-- margins are thin: hold +9.0 ps at FF on a scan-in step, and the worst data slew 18 ps under its
-  limit (r30); setup is +19.0 ps at SS. The ECO stage's setup repair works to a margin of 0;
+  shortfall as extra hold uncertainty on its capture pin for the next round. In r31 the first
+  round read 10.0 ps at FF in the resizer's view and 4.6 ps extracted, 25 pins short; in rounds
+  2 to 4 the resizer stopped with `RSZ-0064` and made no move, as in r29, so the ECO's hold
+  target of 10 ps is not met on the extracted parasitics (sign-off +4.4 ps). In r30 the same
+  loop lifted the figure from 7.4 to 9.4 ps; why the resizer moves in some builds and not in
+  others was not found. Pins of clock gates and ports are left out of the raise, since their
+  uncertainty would reach every register behind them;
+- margins are thin: hold +4.4 ps at FF on a scan-in step, the worst data slew 21 ps under its
+  limit, and setup +7.6 ps at SS (r31). The ECO stage's setup repair works to a margin of 0;
 - routing does not repeat exactly at a fixed thread count. The first stage whose output differs
   between two builds is detailed routing, from global-route databases equal in content, so the
   cause lies in the tool's router (first pass 27,842, 27,838 and 27,836 markers in r18, r20 and
@@ -123,7 +125,7 @@ Open and weaknesses:
   count, the allocator's arenas or the stepping mode (`runs/closure.rst`, item 4); it was not
   brought down, and the memory watchdog stays the guard;
 - the SRAM clock branch, planned 60 ps ahead of the flops around the SRAMs, leads them by more
-  once routed (71 to 123 ps at SS in r30); it is reported, not corrected;
+  once routed (116 to 142 ps at SS in r31); it is reported, not corrected;
 - the hand-off LEF obstructs M8 and M9 over the whole die as well as M1 to M7, so the M9 supply
   straps lie inside an M9 obstruction, and the Liberty models have no arc at `scan_en` and
   `test_mode`, which the views' mode holds at 0 (`doc/integration.rst`);
@@ -140,9 +142,7 @@ Open and weaknesses:
 - two mutants survive (`doc/verification.rst`): an inverted clock on the ring side's
   request-payload gate, which loads the same values half a ring cycle early, and a stuck bit on
   the divider's unreachable hold arm; neither is observable at the ports, and sign-off did not
-  prove either equivalent. The chain's own sign-off run, on the vectors of a3c2bc0, listed a
-  third (the ready line one core edge late after a map read), which the vectors of 495bfd4
-  catch;
+  prove either equivalent;
 - the picker rule on the raw source: a held tap outside the sweep's span keeps its held score and
   can still displace a stronger map pair; taps kept on a raw sweep carry their raw energy as
   score when firmware moves to the residual source; `clear_scores` does not lower a held tap in
@@ -174,26 +174,21 @@ Open and weaknesses:
 
 ## Release
 
-The RTL changed at commit a5e1886 (the access sequence acknowledges only a request that was
-still high at its take; `runs/rtl_freeze.rst`), and its chain, run r31, has not yet been signed
-off; until it is, the figures and the release below are those of the RTL of a3c2bc0, which lacks
-that change.
-
-Release 1.1 is the chain of commit a3c2bc0, signed off on run r30 (`runs/release.rst`): every
+Release 1.2 is the chain of commit a5e1886, signed off on run r31 (`runs/release.rst`): every
 stage built by `make signoff` from a fresh clone with an empty build folder, the own checks
 passing, `signoff run signoff/pimc.toml --record` `SIGNOFF PASS` in the chain, and on that build,
-from a clone of fc04d9b, `signoff run signoff/pimc.toml --release`, whose last line is
-`SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. It left nothing open, and `signoff/pending` is empty. The figures above are r30's;
-the commits after a3c2bc0 change the bench, the vectors, documents, records and pictures only,
-and the release run and the second netlist-latency run used them. No ECO or metal patch on an earlier
-database was made for this release, so none lies in the tree. What stays open is the list above,
-chiefly the thin hold margin at FF (+9.0 ps) and the ECO repair's gap to the extracted
-parasitics. Release 1.0, the chain of e4237ce on run r29, is superseded.
+from a clone of c7b91e5, `signoff run signoff/pimc.toml --release`, whose last line is
+`SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. It left nothing open, and `signoff/pending` is empty. The figures above are
+r31's; the commits after a5e1886 change documents, records and pictures only. No ECO or metal
+patch on an earlier database was made for this release, so none lies in the tree. What stays
+open is the list above, chiefly the thin hold margin at FF (+4.4 ps) and the ECO repair's gap to
+the extracted parasitics. Release 1.1, the chain of a3c2bc0 on run r30, is superseded: its RTL
+acknowledges a next request raised just after a late take with the word of the dropped access.
 
 The hand-off views are built by `make views` (and by `make signoff`) into `build/pimc/views/`:
 `pimc.gds`, `pimc.lef`, `pimc.v`, `pimc_ss.lib`, `pimc_tt.lib`, `pimc_ff.lib`, `pimc.spef`,
 `pimc_func.sdc`, `pimc_shift.sdc` and the pin order `pimc_pins.txt`; `make read-views` reads them
-against the design. The integration notes (`doc/integration.rst`) give their figures from r30.
+against the design. The integration notes (`doc/integration.rst`) give their figures from r31.
 
 ## Tools
 
@@ -212,8 +207,8 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through global
 placement with its landing checks, the early sign-off run on the placed database, and the
 floorplan check on two databases broken on purpose (a turned macro and a moved clock pin; a die
-grown by two rows). Through `.ci/run` with an empty home on a fresh clone of commit f0f9783 it
-passed in 10.1 minutes. Other targets:
+grown by two rows). Through `.ci/run` with an empty home on a fresh clone of commit a5e1886 it
+passed in 13.3 minutes, beside a chain's synthesis and placement. Other targets:
 
 | Target | Does |
 |---|---|
@@ -239,8 +234,8 @@ stage after a database equal in content but not in bytes is redone too). Routing
 thread count, and at a fixed count it repeats up to global routing but not in detailed routing
 (`runs/closure.rst`, item 3). The command for a clean run is `make signoff THREADS=14
 SIGNOFF_JOBS=14 ECO_THREADS=14`, without `ROUTE_SECONDS`, so that routing ends on pass counts.
-From an empty build folder r30 took 167 minutes to the views (20 minutes to the clock trees, 83
-in the route stage, 53 in the ECO router), and the sign-off run 26 more (r29: 235 and 57); `make
+From an empty build folder r31 took 204 minutes to the views (19 minutes to the clock trees, 112
+in the route stage, 62 in the ECO router), and the sign-off run 29 more (r30: 167 and 26); `make
 stage-times` lists every stage's time and peak memory. Detailed routing
 and the ECO router each hold 42 to 44 GB of the machine's memory at 14 threads.
 Build results go to `build/`, which is not part of the
